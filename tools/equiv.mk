@@ -15,10 +15,10 @@ EQUIV_WALL_S ?= 1800
 export EQUIV_THREADS EQUIV_WALL_S
 
 # Last layout of the flow
-# Placement writes its netlist beside the .odb; a layout without one gets it
-# written from the .odb. Set both for a later stage, such as the routed one.
-EQUIV_ODB ?= $(LAYOUT_DIR)/6_placed.odb
-EQUIV_NETLIST ?= $(LAYOUT_DIR)/6_placed.v
+# Routing writes its netlist beside the .odb; a layout without one gets it
+# written from the .odb. Set both for an earlier stage, such as placement.
+EQUIV_ODB ?= $(LAYOUT_DIR)/final.odb
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/final.v
 
 # Clocks, and outputs that only scan drives
 EQUIV_CLOCKS := clk_a clk_b ctl_clk scan_clk

@@ -15,16 +15,26 @@ $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_placed.odb $(call content_stamp,cts,flo
 
 # Global and detailed routing, then fill
 $(LAYOUT_DIR)/final.odb: PNR_THREADS = $(ROUTE_THREADS)
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_cts.odb $(call content_stamp,route,flow/route.tcl)
-	$(call PNR_STAGE,9_route,flow/route.tcl)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_cts.odb $(call content_stamp,route,flow/route.tcl tools/routed_repair.tcl)
+	$(call PNR_STAGE,9_route,flow/route.tcl,ROUTED_REPAIR=tools/routed_repair.tcl)
+
+# Parasitics of the routed design
+$(LAYOUT_DIR)/final.spef: PNR_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb $(call content_stamp,extract,flow/extract.tcl)
+	$(call PNR_STAGE,extract,flow/extract.tcl)
+
+# Routed timing in each mode at every corner
+$(LAYOUT_DIR)/reports/final_%.rpt: PNR_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/reports/final_%.rpt: $(LAYOUT_DIR)/final.spef $(call content_stamp,final_timing,flow/final_timing.tcl constraints/func_a.sdc constraints/func_b.sdc constraints/scan_shift.sdc constraints/common.sdc)
+	$(call PNR_STAGE,final_$*,flow/final_timing.tcl,MODE=$*)
 
 # Insertion delay, skew and distortion in each mode
-$(LAYOUT_DIR)/reports/clock_%.rpt: $(LAYOUT_DIR)/final.odb $(call content_stamp,clock_report,flow/clock_report.tcl constraints/func_a.sdc constraints/func_b.sdc constraints/common.sdc)
+$(LAYOUT_DIR)/reports/clock_%.rpt: $(LAYOUT_DIR)/final.spef $(call content_stamp,clock_report,flow/clock_report.tcl constraints/func_a.sdc constraints/func_b.sdc constraints/common.sdc)
 	$(call PNR_STAGE,clock_$*,flow/clock_report.tcl,MODE=$*)
 	@grep -E '^clock: ' $(LAYOUT_DIR)/logs/clock_$*.log > $@
 
 # See the clock report fail on a limit of 1 ps
-clock-report-bad: $(LAYOUT_DIR)/final.odb
+clock-report-bad: $(LAYOUT_DIR)/final.spef
 	@log=$(LAYOUT_DIR)/logs/clock_bad.log; \
 	if env MODE=func_a $$(grep -v '^#' $(CLOCK_BAD_CASE)) $(PNR) -threads $(ROUTE_THREADS) -no_splash -exit \
 	    -log $$log flow/clock_report.tcl > /dev/null 2>&1; then \
@@ -43,8 +53,44 @@ $(LAYOUT_DIR)/routed/layout.png: $(LAYOUT_DIR)/final.odb $(call content_stamp,pi
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
 	@grep -E '^picture: ' $(LAYOUT_DIR)/logs/routed_picture.log
 
-.PHONY: cts route clock-report clock-report-bad routed-picture
+# Merged GDS of the routed design
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+	@echo "layout: merging $@"
+	@$(PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --gds $@ --platform $(FLOW_HOME)/platforms/asap7
+
+# See the merge refuse a cell without layout and a lost via
+gds-bad: $(LAYOUT_DIR)/final.odb
+	@bash tests/cases/gds/run.sh $(LAYOUT_DIR)/final.def $(BUILD)/units/gds
+
+# Fail on violations and negative slack not listed as pending
+check-route: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_$(mode).rpt)
+	@$(PYTHON) flow/check_route.py --drc $(LAYOUT_DIR)/reports/route_drc.rpt \
+	  --timing $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_$(mode).rpt) --pending signoff/pending
+
+# See the gate refuse negative slack that is not listed
+check-route-bad:
+	@if $(PYTHON) flow/check_route.py --drc tests/cases/route/no_violations.rpt \
+	    --timing tests/cases/route/final_func_a.rpt --pending tests/cases/route/empty_pending; then \
+	  echo "check_route: passed unlisted negative slack"; exit 1; \
+	else echo "check_route: refused unlisted negative slack as it should"; fi
+
+# Share of SLVT cells in the routed design
+check-cells: $(LAYOUT_DIR)/final.odb
+	@$(PYTHON) flow/check_cells.py --def $(LAYOUT_DIR)/final.def
+
+# See the share check fail on a design of SLVT cells only
+check-cells-bad: $(LAYOUT_DIR)/final.odb
+	@$(PYTHON) tests/cases/cells/all_slvt.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/all_slvt.def
+	@if $(PYTHON) flow/check_cells.py --def $(LAYOUT_DIR)/all_slvt.def; then \
+	  echo "check_cells: passed an SLVT-only design"; exit 1; \
+	else echo "check_cells: refused the SLVT-only design as it should"; fi
+	@rm -f $(LAYOUT_DIR)/all_slvt.def
+
+.PHONY: gds gds-bad cts route extract final-timing check-route check-route-bad check-cells check-cells-bad clock-report clock-report-bad routed-picture
 cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/final.odb
+extract: $(LAYOUT_DIR)/final.spef
+final-timing: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_$(mode).rpt)
+gds: $(LAYOUT_DIR)/final.gds
 clock-report: $(foreach mode,$(CLOCK_MODES),$(LAYOUT_DIR)/reports/clock_$(mode).rpt)
 routed-picture: $(LAYOUT_DIR)/routed/layout.png
