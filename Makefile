@@ -23,18 +23,21 @@ include tools/route.mk
 .PHONY: help test ci function bench units model early signoff runs-pictures clean
 
 help:
-	@echo "make test       what CI runs: lock, design and bench sign-off, the flow through placement, early sign-off, layout check"
+	@echo "make test       what CI runs: function sign-off, unit benches, the flow through routing and GDS, the own checks, equivalence"
 	@echo "make function   lock, design, testbench, coverage and mutants, through sign-off"
 	@echo "make bench      the testbench on the RTL, through sign-off"
 	@echo "make units      the unit testbenches under tests/cases"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make synth      synthesis"
 	@echo "make place      floorplan, pins, power grid, placement with scan"
-	@echo "make signoff    every level from a clean checkout, then the whole sign-off"
+	@echo "make route      clock tree, routing with repair, fill"
+	@echo "make gds        the merged GDS of the routed design"
+	@echo "make signoff    the flow to GDS, then the whole sign-off"
 
 test: ci
 
-ci: function units reset-sim place layout-timing picture check-layout check-layout-bad scan-sim equiv equiv-bad early
+ci: function units reset-sim place layout-timing picture check-layout check-layout-bad scan-sim early \
+  route check-route check-route-bad check-cells check-cells-bad clock-report clock-report-bad gds gds-bad equiv equiv-bad
 
 # Run sign-off on the design, the testbench and its mutants
 function:
@@ -58,8 +61,8 @@ model:
 early: $(LAYOUT_DIR)/6_placed.odb
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/6_placed.def --out $(BUILD)/signoff/early
 
-# Run the whole sign-off
-signoff: place
+# Run the whole sign-off on the routed design
+signoff: route gds
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
 
 # Draw the small pictures kept under runs/

@@ -39,6 +39,7 @@ for path in (args.settings, os.path.join(flow_dir, "scan_stitch.tcl")):
 utilization_target = float(settings["core_utilization"])
 aspect_target = float(settings["aspect_ratio"])
 halo = float(settings["sram_halo"])
+sram_gap = float(settings["sram_gap"])
 chain_count = int(settings["chains"])
 sram_master = settings["sram_master"]
 min_channel = 14.0
@@ -151,10 +152,10 @@ bad_columns = []
 for key, column in sorted(columns.items()):
     column.sort()
     if len(column) != 2 or abs(column[0][0] - core[1]) > 0.001 \
-            or abs(column[1][0] - column[0][0] - sram_height) > 0.001 or abs(column[1][1] - column[0][1]) > 0.001:
+            or abs(column[1][0] - column[0][0] - sram_height - sram_gap) > 0.001 or abs(column[1][1] - column[0][1]) > 0.001:
         bad_columns.append(f"slice {key[0]} column {key[1]}")
 report("SRAMs flush south in columns", not bad_columns and len(columns) == 2 * slices,
-       f"{len(columns)} columns of two from y {core[1]:.2f}" if not bad_columns else ", ".join(bad_columns))
+       f"{len(columns)} columns of two from y {core[1]:.2f}, {sram_gap:.2f} um apart" if not bad_columns else ", ".join(bad_columns))
 
 # Check the channels between the columns
 column_x = sorted((column[0][1], key) for key, column in columns.items())

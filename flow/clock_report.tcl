@@ -11,10 +11,11 @@ foreach name [dict keys $limits] {
     dict set limits $name $::env($variable)
   }
 }
-set database $layout_dir/9_routed.odb
+set database $layout_dir/final.odb
 if {[info exists ::env(CLOCK_DB)]} {
   set database $::env(CLOCK_DB)
 }
+set spef [file rootname $database].spef
 
 # Read three corners
 set corners {ss tt ff}
@@ -25,23 +26,15 @@ foreach lib $slow_libs {
   }
 }
 
-# Read the routed design
+# Read the routed design and its parasitics
 puts "clock: $mode from $database"
 read_db $database
 set ::clock_tree_built 1
 read_sdc $constraint_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-
-# Extract once for every corner
-# ASAP7 has one set of extraction rules, so each corner reads the same
-# file, corner by corner.
-set spef [file rootname $database].spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
-  puts "clock: extracting $spef"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+if {![file exists $spef]} {
+  error "clock: no parasitics in $spef"
 }
 foreach corner $corners {
   read_spef -corner $corner $spef

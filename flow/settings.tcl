@@ -60,6 +60,7 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set sram_halo 2.0
+set sram_gap 4.32
 
 # Synchronizer stages and the clock switch stay out of the chains
 set scan_exclude {*.sync_stage* *.reset_stage* u_clock_mux.*}

@@ -1,6 +1,6 @@
 # duvetyn-spa sign-off configuration
 
-include = ["signoff/duvetyn_spa.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/duvetyn_spa.limits.toml", "signoff/coverage.toml", "signoff/crossings.toml"]
 design = "design.json"
 
 [files]
