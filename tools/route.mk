@@ -13,10 +13,15 @@ $(LAYOUT_DIR)/7_cts.odb: PNR_THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_placed.odb $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_COMMON))
 	$(call PNR_STAGE,7_cts,flow/cts.tcl,$(TREE_SKEW))
 
-# Global and detailed routing, then fill
-$(LAYOUT_DIR)/final.odb: PNR_THREADS = $(ROUTE_THREADS)
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_cts.odb $(call content_stamp,route,flow/route.tcl tools/routed_repair.tcl)
+# Global and detailed routing with repair
+$(LAYOUT_DIR)/9_routed.odb: PNR_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/9_routed.odb: $(LAYOUT_DIR)/7_cts.odb $(call content_stamp,route,flow/route.tcl tools/routed_repair.tcl)
 	$(call PNR_STAGE,9_route,flow/route.tcl,ROUTED_REPAIR=tools/routed_repair.tcl)
+
+# Timing ECO on the routed design, then fill
+$(LAYOUT_DIR)/final.odb: PNR_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_routed.odb $(call content_stamp,eco,flow/eco.tcl tools/eco_repair.tcl)
+	$(call PNR_STAGE,10_eco,flow/eco.tcl,ECO_REPAIR=tools/eco_repair.tcl)
 
 # Parasitics of the routed design
 $(LAYOUT_DIR)/final.spef: PNR_THREADS = $(ROUTE_THREADS)
@@ -64,7 +69,7 @@ gds-bad: $(LAYOUT_DIR)/final.odb
 
 # Fail on violations and negative slack not listed as pending
 check-route: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_$(mode).rpt)
-	@$(PYTHON) flow/check_route.py --drc $(LAYOUT_DIR)/reports/route_drc.rpt \
+	@$(PYTHON) flow/check_route.py --drc $(LAYOUT_DIR)/reports/eco_drc.rpt \
 	  --timing $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_$(mode).rpt) --pending signoff/pending
 
 # See the gate refuse negative slack that is not listed
@@ -86,9 +91,10 @@ check-cells-bad: $(LAYOUT_DIR)/final.odb
 	else echo "check_cells: refused the SLVT-only design as it should"; fi
 	@rm -f $(LAYOUT_DIR)/all_slvt.def
 
-.PHONY: gds gds-bad cts route extract final-timing check-route check-route-bad check-cells check-cells-bad clock-report clock-report-bad routed-picture
+.PHONY: gds gds-bad cts route eco extract final-timing check-route check-route-bad check-cells check-cells-bad clock-report clock-report-bad routed-picture
 cts: $(LAYOUT_DIR)/7_cts.odb
-route: $(LAYOUT_DIR)/final.odb
+route: $(LAYOUT_DIR)/9_routed.odb
+eco: $(LAYOUT_DIR)/final.odb
 extract: $(LAYOUT_DIR)/final.spef
 final-timing: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_$(mode).rpt)
 gds: $(LAYOUT_DIR)/final.gds
