@@ -37,7 +37,7 @@ help:
 test: ci
 
 ci: function units reset-sim place layout-timing picture check-layout check-layout-bad scan-sim early \
-  route check-route check-route-bad check-cells check-cells-bad clock-report clock-report-bad gds gds-bad equiv equiv-bad
+  route eco check-route check-route-bad check-cells check-cells-bad clock-report clock-report-bad gds gds-bad equiv equiv-bad
 
 # Run sign-off on the design, the testbench and its mutants
 function:

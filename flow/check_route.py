@@ -10,7 +10,7 @@ import sys
 build = os.environ.get("BUILD", "build")
 layout = os.environ.get("LAYOUT_DIR", os.path.join(build, "pnr"))
 parser = argparse.ArgumentParser(description="Fail on router violations or negative slack that the pending list does not name.")
-parser.add_argument("--drc", default=os.path.join(layout, "reports", "route_drc.rpt"))
+parser.add_argument("--drc", default=os.path.join(layout, "reports", "eco_drc.rpt"))
 parser.add_argument("--timing", nargs="+",
                     default=[os.path.join(layout, "reports", f"final_{mode}.rpt") for mode in ("func_a", "func_b", "scan_shift")])
 parser.add_argument("--pending", default="signoff/pending")

@@ -28,8 +28,8 @@ foreach corner $corners {
 set report $report_dir/final_$mode.rpt
 file delete $report
 foreach corner $corners {
-  set setup [sta::worst_slack_corner [sta::find_corner $corner] max]
-  set hold [sta::worst_slack_corner [sta::find_corner $corner] min]
+  set setup [worst_slack -max -corner $corner]
+  set hold [worst_slack -min -corner $corner]
   puts [format "timing: %s %s setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
   with_output_to_variable text {
     report_checks -corner $corner -path_delay max -fields {slew cap fanout} -digits 1

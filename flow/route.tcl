@@ -133,19 +133,7 @@ set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "route: $violations violations after detailed routing"
 
-# Save the routed design before any extraction
+# Save the routed design
 write_db $layout_dir/9_routed.odb
 write_def $layout_dir/9_routed.def
-
-# Fill the rows
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL}
-filler_placement $filler_cells
-global_connect
-check_placement
-
-# Save the final design
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells $filler_cells $layout_dir/final.v
-write_sdc $layout_dir/final.sdc
 puts "route: done"
