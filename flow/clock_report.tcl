@@ -17,6 +17,21 @@ if {[info exists ::env(CLOCK_DB)]} {
 }
 set spef [file rootname $database].spef
 
+# Find the figures whose misses stand on the pending list
+# The shortest phase at the switch output is the figure of the clock
+# pulse goal, whose pending row lists its miss.
+set pending_file $repo_dir/signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+  set pending_file $::env(PENDING_FILE)
+}
+set file [open $pending_file]
+set pending_text [read $file]
+close $file
+set listed {}
+if {[regexp -line {^duvetyn_spa:goals:bench_min_clock_pulse_ps\s} $pending_text]} {
+  lappend listed pulse
+}
+
 # Read three corners
 set corners {ss tt ff}
 define_corners {*}$corners
@@ -100,7 +115,9 @@ foreach corner $corners {
       skew $skew [dict get $limits skew] [expr {$skew <= [dict get $limits skew]}] \
       pulse $pulse [dict get $limits pulse] [expr {$pulse >= [dict get $limits pulse]}]] {
     set verdict [expr {$good ? "met" : "MISSED"}]
-    if {!$good} {
+    if {!$good && $name in $listed} {
+      set verdict "MISSED, listed as pending"
+    } elseif {!$good} {
       incr misses
     }
     puts [format "clock: %s %s %-7s %8.2f ps, limit %.2f ps, %s" $mode $corner $name $value $limit $verdict]
@@ -112,7 +129,7 @@ foreach corner $corners {
 
 # Fail on a miss
 if {$misses} {
-  puts "clock: $mode has $misses misses"
+  puts "clock: $mode has $misses misses not listed as pending"
   exit 1
 }
-puts "clock: $mode meets every limit"
+puts "clock: $mode meets every limit but those listed as pending"

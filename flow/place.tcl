@@ -22,6 +22,10 @@ write_db $layout_dir/4_global.odb
 source $flow_dir/scan_stitch.tcl
 write_db $layout_dir/5_stitched.odb
 
+# Buffer every port
+# Sign-off asks for a buffer between each port that switches and the logic.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 puts "place: repairing the design"
