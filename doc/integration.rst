@@ -10,14 +10,13 @@ mode, how it is tested and which views you will receive. The block's function is
 *duvetyn-spa specification* and its ports, formats and registers in *duvetyn-spa
 interface*.
 
-The layout stops at placement today. The figures below come from the first synthesis (run
-"synthesis of 2026-12-23") and the first placement (run "place 1").
+The figures below come from the routed design of run "route 3".
 
 Outline
 =======
 
-The die is 311.90 x 194.94 um, an aspect of 1.600:1, around a core of 307.58 x 190.62 um
-with a margin of 2.16 um on each side (run "place 1"). *duvetyn-spa specification*,
+The die is 312.34 x 195.21 um, an aspect of 1.600:1, around a core of 308.02 x 190.89 um
+with a margin of 2.16 um on each side. This outline is frozen with the RTL. *duvetyn-spa specification*,
 section Floorplan, derives the outline and shows how the SRAMs stand inside it. The block
 routes signals on M1 to M7 and clocks on M4 to M7. M8 and above are free for the chip.
 
@@ -255,8 +254,8 @@ placement stitches them by location after global placement. The core is cut into
 strips of equal flop count from west to east, and each chain runs south through the west
 half of its strip and back north through the east half, in bands of four rows.
 
-- The sixteen chains hold 1,471 to 1,472 flops each (run "place 1"). All run on
-  ``scan_clk`` in one domain, so no lockup latches are needed. A full load takes 1,472
+- The sixteen chains hold 1,463 to 1,464 flops each (run "route 3"). All run on
+  ``scan_clk`` in one domain, so no lockup latches are needed. A full load takes 1,464
   cycles of 4 ns, or 5.9 us.
 - ``scan_out[i]`` is driven by an AND of ``scan_mode`` and the end of chain i, placed next
   to its pin. It is 0 outside scan mode.
@@ -279,8 +278,8 @@ on buffers without inversion.
 Hand-off views
 ==============
 
-You will receive the views below. None of them is built yet, because the layout stops at
-placement. Clock tree, routing, hold repair, fill and the final checks are still to come.
+You will receive the views below. The routed design of run "route 3" gives the GDS, the
+netlist and the parasitics. The abstract and the timing models are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +289,9 @@ placement. Clock tree, routing, hold repair, fill and the final checks are still
      - Content
      - State
    * - GDS
-     - the block's layout, merged with the kit's cells and SRAMs
-     - not built
+     - the block's layout, merged with the kit's cells (``make gds``). The SRAMs stand as
+       empty cells named ``fakeram_256x128``, to be filled with their own layout at the chip
+     - built
    * - LEF abstract
      - outline, pins, supply pins on M7 and blockages of M1 to M7
      - not built
@@ -299,11 +299,12 @@ placement. Clock tree, routing, hold repair, fill and the final checks are still
      - timing model of the ports in each mode at each sign-off corner
      - not built
    * - netlist
-     - the routed netlist with scan, clock tree and repair cells
-     - not built
+     - the routed netlist with scan, clock tree, port buffers and repair cells
+       (``build/pnr/final.v``)
+     - built
    * - SPEF
-     - parasitics of the routed block per corner
-     - not built
+     - parasitics of the routed block (``make extract``), one file for every corner
+     - built
    * - SDC per mode
      - constraints of ``func_a``, ``func_b`` and ``scan_shift`` for use at the chip level
      - not built
@@ -318,17 +319,14 @@ estimates for every path through an SRAM.
 Known limits
 ============
 
-- The first placement misses setup in ``func_a`` and overflows M6 at the SRAM pin edges.
-  The figures are in *duvetyn-spa specification*, sections Timing plan and Floorplan.
 - Every figure that rests on the SRAM's timing is an estimate, because the kit gives a
   typical view only.
-- The shortest phase at the clock switch output is measured on the RTL only, by the
-  clock switch test (*duvetyn-spa specification*, section Clocks). The kit's Liberty
-  tables leave about 1 to 2 ps of distortion on the switch path, more than the margin that
-  ``clk_a`` leaves, so the figure must be measured again on the routed netlist.
-- The clock tree is not built, so its insertion delay and skew are still the budget in
-  *duvetyn-spa specification*, section Clock tree.
-- No IR drop analysis has been run, and the block's share of the drop limit is open.
+- The shortest phase at the clock switch output is 369.47 ps at SS and 369.81 ps at FF on
+  the routed design (run "route 3"), under the 370 ps that ``clk_a`` needs. The switch
+  output falls up to 3 ps early. *duvetyn-spa specification*, section Clocks, gives the
+  figures.
+- Insertion delay is 352 ps at SS from ``clk_a`` and 349 ps from ``clk_b``, and skew
+  over the core's sinks is 37 ps (run "route 3").
 - Only SLICES = 4 is laid out.
 - The block samples one segment per round trip of each flow and direction. Some
   retransmission cases give a transit or RTT that does not describe one copy of one

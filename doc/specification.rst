@@ -708,19 +708,22 @@ while the sign-off modes hold them.
 Floorplan
 =========
 
-The outline follows from the first synthesis (run "synthesis of 2026-12-23"). The standard
-cells take 14,380 um2 and the 16 SRAMs of 16.72 x 84 um take 22,472 um2, 36,852 um2 in
-all. At 63% utilization the core needs 36,852 / 0.63 = 58,495 um2. With a die of 1.6:1 and
-a margin of 2.16 um around the core, the core height comes to 190.4 um, rounded up to 706
-rows of 0.27 um. The core is 307.58 x 190.62 um (706 rows of 5,696 sites), and the
-utilization at the start is 62.9% (run "place 1").
+The outline follows from the synthesis of place 5. The standard cells take 14,561 um2 and
+the 16 SRAMs of 16.72 x 84 um take 22,472 um2, 37,033 um2 in all. At 63% utilization the
+core needs 37,033 / 0.63 = 58,783 um2. With a die of 1.6:1 and a margin of 2.16 um around
+the core, the core comes to 707 rows of 0.27 um by 5,704 sites, 308.02 x 190.89 um, and the
+die to 312.34 x 195.21 um. The utilization at the start is 63.0% (runs "place 5" and
+"route 3").
 
-The SRAMs stand in eight columns of two, each 2 x 84 = 168 um tall, flush with the south
-edge of the core. Each slice owns two columns that face each other across a channel, the
-west column mirrored (MY) so that its pins face east and the east column in R0. The pins of
-all four ways then face the slice's channel, which holds its compare, update and write
-logic. Neighbouring slices' columns stand back to back. No macro is rotated, because the
-pins are on M4 along one long edge. Each SRAM has a halo of 2 um.
+The SRAMs stand in eight columns of two, flush with the south edge of the core. Each slice
+owns two columns that face each other across a channel, the west column mirrored (MY) so
+that its pins face east and the east column in R0. The pins of all four ways then face the
+slice's channel, which holds its compare, update and write logic. Neighbouring slices'
+columns stand back to back. No macro is rotated, because the pins are on M4 along one long
+edge. Each SRAM has a halo of 2 um, and the upper SRAM of a column stands 4.32 um above the
+lower one. Abutted, the router broke M4 spacing between their end pins (run "route 1"), and
+the gap carries horizontal wires across the columns. A column is 2 x 84 + 4.32 = 172.32 um
+tall.
 
 The space beside the SRAM columns is shared 46 to 26 between the west and the east band.
 
@@ -732,35 +735,37 @@ The space beside the SRAM columns is shared 46 to 26 between the west and the ea
      - Width (um)
      - Holds
    * - west band
-     - 54.81
+     - 55.13
      - N3 front end (north half), N6 front end (south half), crossbar launch
    * - four slices, each 16.72 + 22 + 16.72
      - 221.76
      - SRAM columns and the slices' channels
    * - east band
-     - 31.01
+     - 31.12
      - composer and event port registers
    * - total
-     - 307.58
+     - 308.02
      -
 
 The channel of 22 um stays above the 14 um below which the rows get no taps. The strip
-above the SRAM columns is 190.62 - 168 = 22.62 um high. It holds the clock switch below the
-clock pins, the bridge and the registers, and carries horizontal wires on M2 and M4. The
-area left for standard cells is 58,632 - 22,472 = 36,160 um2, and the synthesized cells
-fill 40% of it, which leaves room for scan flops, buffers, hold cells and the wide buses.
-Placement runs at a density of 0.75, which packs each slice into its own channel.
+above the SRAM columns is 190.89 - 172.32 = 18.57 um high. It holds the clock switch below
+the clock pins, the bridge and the registers, and carries horizontal wires on M2 and M4.
+The area left for standard cells is 58,798 - 22,472 = 36,326 um2, and the synthesized
+cells fill 40% of it, which leaves room for scan flops, port buffers, hold cells and the
+wide buses. Placement runs at a density of 0.75, which packs each slice into its own
+channel.
 
 Only M6 crosses the SRAMs from west to east (they block M1 to M4, and M5 and M7 run
-vertically). Over the 168 um of the columns M6 has 168 / 0.064 = 2,625 tracks, which the
-crossbar's record buses and the slices' event buses share with the M6 straps. The plan
-expected the busiest cut at the east end of the last slice. The global route of the first
-placement instead finds 617 tracks over capacity, 569 of them on M6, at the SRAM pin edges
-where a column's two SRAMs meet (run "place 1"). This overflow is open.
+vertically). Over the columns M6 has 168 / 0.064 = 2,625 tracks, which the crossbar's
+record buses and the slices' event buses share with the M6 straps. The wires that run at
+the foot of the channels also take the margin below the core. Global routing keeps a
+reserve of 15% on M2 to M5 and ends with about a dozen gcell edges one track over capacity,
+all at an SRAM pin edge in the gap or in the margin below the columns. Detailed routing
+closes them with no violation (runs "route 2" and "route 3").
 
-The first placement takes 40,009 um2 (68% of the core) after the scan flops and repair,
-and 12.8% of its cells are SLVT (run "place 1"). The pins are listed in *duvetyn-spa
-integration*, section Pins, and the power grid in section Power.
+The placed design takes 40,514 um2 (69% of the core) after scan, port buffers and repair.
+The routed design has 125,017 logic cells, 15.8% of them SLVT (run "route 3"). The pins are
+listed in *duvetyn-spa integration*, section Pins, and the power grid in section Power.
 
 Timing plan
 ===========
