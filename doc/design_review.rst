@@ -18,8 +18,9 @@ passed all eleven runs. The unit benches stand under ``tests/cases/slice``, ``te
 ``tests/cases/clock_switch``, and the protocol models run with ``make model``. The early
 sign-off run (``make early``) holds the placed design's constraints and taps to the
 limits, and the layout check (``make check-layout``) holds the placement to the floorplan
-and scan targets. A row that names no run yet waits for a layout step that is still to
-come, because the layout stops at placement.
+and scan targets. Run "route 3" is the routed design, with its extracted timing
+(``make final-timing``) and clock report (``make clock-report``), and "sign-off 2" is the
+whole sign-off run on it.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -102,8 +103,8 @@ come, because the layout stops at placement.
      - serious
      - Exactly 2:1, 740.741 ps and 1481.482 ps with rising edges aligned, in the plan, the
        limits and the constraints.
-     - Early sign-off run on the placed design. Placed timing of ``func_a`` (run "place
-       1"). Routed sign-off timing has no run yet.
+     - Early sign-off run on the placed design. Routed timing of ``func_a`` at SS, TT and
+       FF (run "route 3") and sign-off's slack check (run "sign-off 2").
    * - R8
      - With ``scan_en`` held at 1 in the shift constraints, the timer passes no edge
        through the ICGs. Gated registers had no clock in the flow and shift hold was never
@@ -113,8 +114,9 @@ come, because the layout stops at placement.
      - The flow times with ``scan_en`` and ``scan_mode`` free, and the sign-off modes hold
        them. A switch side is chosen by holding the other side's enable at 0. The block
        has since dropped its clock gates, so only the two side gates of the switch remain.
-     - Placed timing in ``func_a``, ``func_b`` and ``scan_shift`` (run "place 1"). Hold at
-       FF in ``scan_shift`` has no run yet.
+     - Routed timing in ``func_a``, ``func_b`` and ``scan_shift`` at SS, TT and FF, hold
+       at FF +5.6 ps in every mode (run "route 3"), and sign-off's slack check (run
+       "sign-off 2").
    * - R9
      - The clock path from the north pins through the port buffer, switch and test mux to
        sinks 331 um away took about 475 ps at SS in RVT (limit 380), and LVT missed on
@@ -122,7 +124,8 @@ come, because the layout stops at placement.
      - serious
      - SLVT for the switch, the test muxes and the clock buffers, no clock gates in the
        tree, clock wires on M4 to M7.
-     - No run yet. The clock tree is not built.
+     - Clock report on the routed design: insertion delay 352.0 ps from ``clk_a`` and
+       349.2 ps from ``clk_b`` at SS, skew 36.7 ps (run "route 3").
    * - R10
      - ``clk_a``'s phases are 370.37 ps. The planned switch's stages fell slower than they
        rose, so one phase was 355 to 368 ps in timed simulation. The 370 ps figure held
@@ -133,16 +136,18 @@ come, because the layout stops at placement.
        per corner reported beside it, and listed as a miss where it takes a phase under
        370 ps.
      - ``tests/cases/clock_switch`` on the RTL (A, B, A under traffic, three seeds in both
-       simulators). Control unit bench (``clock_mux_tb``). The routed
-       netlist and the distortion report have no run yet.
+       simulators). Control unit bench (``clock_mux_tb``). The clock report on the routed
+       design gives a distortion of -0.90 ps at SS, so the shorter phase is 369.47 ps at SS,
+       370.21 ps at TT and 369.81 ps at FF (run "route 3"). The miss is listed as pending.
    * - R11
      - The kit's ``fakeram_256x128`` model ORs each write into the old word, so the table
        clear after reset left stale or unknown bits.
      - minor
      - The project's model, which overwrites, used in every simulation.
      - reset_both run (seeds 1 and 7) and the slice unit bench (cases "table clear" from
-       a random start and "reset clear"), both with the project's model. Netlist
-       simulation has no run yet.
+       a random start and "reset clear"), both with the project's model. Sign-off's
+       gate simulation runs the bench on the routed netlist with the same model (runs
+       "sign-off 1" and "sign-off 2").
    * - R12
      - With an outer IPv6 header on N3, GTP-U starts at byte 62 or 66 in beat 1. Its walk
        ran after the last beat and was not in the latency budget.
@@ -157,7 +162,9 @@ come, because the layout stops at placement.
      - minor
      - Hold delay on the short paths ahead of the final write mux, an SLVT read register,
        and a line for hold cells in the loop budget.
-     - No run yet. Hold is not repaired at placement (run "place 1").
+     - Hold is repaired after the tree with the nets at the SRAM pins held, then at the
+       SRAM pins. Routed setup meets in ``func_a`` at SS (+3.0 ps) with hold +5.6 ps at
+       FF (run "route 3").
 
 .. list-table:: Review of the revised design
    :header-rows: 1

@@ -605,8 +605,11 @@ The kit's Liberty tables still leave about 1 to 2 ps of distortion on this path,
 the routed netlist can settle. The figure is judged in simulation at 100 fs resolution, and
 timing analysis reports the path's duty-cycle distortion at each corner beside it. The
 clock switch test (``tests/cases/clock_switch``) gives 370.30 ps on three seeds in both
-simulators on the RTL. The sign-off bench may not look inside the design, so this figure
-comes from that test.
+simulators on the RTL. On the routed design the clock report (``make clock-report``) gives
+a distortion of -0.90 ps at SS, -0.16 ps at TT and -0.56 ps at FF, so the shorter phase is
+369.47 ps, 370.21 ps and 369.81 ps, and the figure is missed at SS and FF (run "route 3").
+The sign-off bench may not look inside the design, so this figure comes from the clock
+report and the clock switch test.
 
 In mode A ``ctl_clk`` and ``clk_a`` come from one PLL, and the bridge is timed as a
 synchronous path. In mode B ``ctl_clk`` and ``clk_b`` are asynchronous, and the same
@@ -876,9 +879,30 @@ clock buffers are SLVT.
 
 The same path in RVT takes about 475 ps at SS, and the SLVT cells cut its cell delay by
 about a third. Wires on M5 to M7 do not speed up with the cells, so the tree's share is the
-one to watch. The tree is not built yet, because the layout stops at placement. The
-project's skew and insertion script will measure both figures in both modes at every
-corner.
+one to watch. The tree is built with a skew bound of 40 ps, leaving the rest of the
+limit to routing and to the SRAMs, whose clock pins join after the tree is built, each
+beside the nearest leaf. The clock report measures both figures from the routed database
+in both modes at every corner:
+
+.. list-table:: Clock tree of run "route 3" (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion from clk_a
+     - Insertion from clk_b
+     - Skew
+   * - SS
+     - 352.0
+     - 349.2
+     - 36.7
+   * - TT
+     - 268.6
+     - 266.2
+     - 29.3
+   * - FF
+     - 224.7
+     - 222.7
+     - 26.3
 
 Scan
 ====

@@ -6,7 +6,9 @@ Each row is one run of the flow at full size on the committed sources of its
 day, at SS with 5% OCV, with ideal clocks up to placement. Slack is setup
 slack in ps under the mode's own constraints. Overflow is the number of
 global-route tracks over capacity in the congestion estimate taken at
-placement (place 3 and 4 give only the number of crowded gcells). Hold and routing figures come only from route 1, which stopped at global route.
+placement (place 3 and 4 give only the number of crowded gcells), and for
+the route runs the gcell edges over capacity at global route. Route 2 and
+route 3 give extracted slack at SS after the ECO, and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +110,37 @@ placement (place 3 and 4 give only the number of crowded gcells). Hold and routi
      - not taken
      - `route_1`_
 
+   * - route 2
+     - 98,476 cells
+     - routed, ECO, GDS
+     - 1.8 (-14.7 before the ECO)
+     - 0.0
+     - 51.4
+     - 195.9
+     - 6.0 at FF
+     - 12 edges
+     - 0
+     - 41,065
+     - `route_2`_
+   * - route 3
+     - 98,476 cells
+     - routed, ECO, GDS, ports buffered
+     - 3.0
+     - 0.0
+     - 90.0
+     - 126.9
+     - 5.6 at FF
+     - 10 edges
+     - 0
+     - 41,249
+     - `route_3`_
+
+Sign-off 1 ran on route 2 and sign-off 2 on route 3. Their records are in
+`signoff`_.
+
+.. _route_2: route_2.rst
+.. _route_3: route_3.rst
+.. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst
 .. _place_3: place_3.rst
