@@ -2,7 +2,9 @@
 
 # Close the last setup misses
 # With every gain taken, a narrow miss also gets its late nets shortened
-# and the clocks of its late registers moved.
-repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 2 -hold_margin 5 \
+# and the clocks of its late registers moved. Sign-off's own extraction
+# read the evt_tready paths of route 3 about 15 ps slower than the
+# router's, so the ECO aims 20 ps above zero.
+repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 20 -hold_margin 5 \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 puts "eco: after the ECO, setup worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
