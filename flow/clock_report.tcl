@@ -44,9 +44,6 @@ foreach lib $slow_libs {
 # Read the routed design and its parasitics
 puts "clock: $mode from $database"
 read_db $database
-set ::clock_tree_built 1
-read_sdc $constraint_dir/$mode.sdc
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {![file exists $spef]} {
   error "clock: no parasitics in $spef"
@@ -54,6 +51,9 @@ if {![file exists $spef]} {
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_sdc $constraint_dir/$mode.sdc
+set_propagated_clock [all_clocks]
 
 # Name the core clock of the mode
 set clock_port [dict get {func_a clk_a func_b clk_b} $mode]

@@ -16,15 +16,21 @@ foreach lib $slow_libs {
 # Read the routed design
 puts "eco: reading $layout_dir/9_routed.odb"
 read_db $layout_dir/9_routed.odb
-set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+
+# Extract before the constraints are read
+# The port budgets count from the register that arrives at the mean, which
+# is chosen when the constraints are read, so the wires must be known then.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Time it as sign-off's mode A
 # Only func_a misses after routing. Its case analysis holds scan_en low,
 # under which the slices' paths are slower than under the flow's
 # constraints, which leave scan_en free.
+set ::clock_tree_built 1
 read_sdc $constraint_dir/func_a.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_layout_rules
 

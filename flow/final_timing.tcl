@@ -17,12 +17,16 @@ foreach lib $slow_libs {
 # Read the routed design under the mode's constraints
 puts "timing: $mode from $layout_dir/final.odb"
 read_db $layout_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $constraint_dir/$mode.sdc
-set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $layout_dir/final.spef
 }
+
+# Read the constraints with the parasitics in place
+# The port budgets count from the register that arrives at the mean, which
+# is chosen when the constraints are read, so the wires must be known then.
+set ::clock_tree_built 1
+read_sdc $constraint_dir/$mode.sdc
+set_propagated_clock [all_clocks]
 
 # Report each corner
 set report $report_dir/final_$mode.rpt

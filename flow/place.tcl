@@ -26,6 +26,13 @@ write_db $layout_dir/5_stitched.odb
 # Sign-off asks for a buffer between each port that switches and the logic.
 buffer_ports -inputs -outputs
 
+# Buffer the clock pins
+# buffer_ports leaves clock inputs alone. ctl_clk drives a single gate of
+# the switch, while the other three fan out to its gates and synchronizers.
+foreach port {clk_a clk_b scan_clk} {
+  insert_buffer -net $port -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 puts "place: repairing the design"

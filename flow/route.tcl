@@ -16,11 +16,16 @@ foreach lib $slow_libs {
 # Read the tree
 puts "route: reading $layout_dir/7_cts.odb"
 read_db $layout_dir/7_cts.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Read the constraints on estimated wires
+# The port budgets count from the register that arrives at the mean, which
+# is chosen when the constraints are read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_layout_rules
 set block [ord::get_db_block]
