@@ -606,8 +606,9 @@ the routed netlist can settle. The figure is judged in simulation at 100 fs reso
 timing analysis reports the path's duty-cycle distortion at each corner beside it. The
 clock switch test (``tests/cases/clock_switch``) gives 370.30 ps on three seeds in both
 simulators on the RTL. On the routed design the clock report (``make clock-report``) gives
-a distortion of -0.90 ps at SS, -0.16 ps at TT and -0.56 ps at FF, so the shorter phase is
-369.47 ps, 370.21 ps and 369.81 ps, and the figure is missed at SS and FF (run "route 3").
+a distortion of -2.66 ps at SS, -0.70 ps at TT and -0.45 ps at FF, so the shorter phase is
+367.71 ps, 369.67 ps and 369.92 ps, and the figure is missed at every corner (run "route
+4"). The buffer at the ``clk_a`` pin takes 1.8 ps of it at SS.
 The sign-off bench may not look inside the design, so this figure comes from the clock
 report and the clock switch test.
 
@@ -716,7 +717,7 @@ the 16 SRAMs of 16.72 x 84 um take 22,472 um2, 37,033 um2 in all. At 63% utiliza
 core needs 37,033 / 0.63 = 58,783 um2. With a die of 1.6:1 and a margin of 2.16 um around
 the core, the core comes to 707 rows of 0.27 um by 5,704 sites, 308.02 x 190.89 um, and the
 die to 312.34 x 195.21 um. The utilization at the start is 63.0% (runs "place 5" and
-"route 3").
+"route 4").
 
 The SRAMs stand in eight columns of two, flush with the south edge of the core. Each slice
 owns two columns that face each other across a channel, the west column mirrored (MY) so
@@ -764,10 +765,10 @@ record buses and the slices' event buses share with the M6 straps. The wires tha
 the foot of the channels also take the margin below the core. Global routing keeps a
 reserve of 15% on M2 to M5 and ends with about a dozen gcell edges one track over capacity,
 all at an SRAM pin edge in the gap or in the margin below the columns. Detailed routing
-closes them with no violation (runs "route 2" and "route 3").
+closes them with no violation (runs "route 2" to "route 4").
 
-The placed design takes 40,514 um2 (69% of the core) after scan, port buffers and repair.
-The routed design has 125,017 logic cells, 15.8% of them SLVT (run "route 3"). The pins are
+The placed design takes 40,479 um2 (69% of the core) after scan, port buffers and repair.
+The routed design has 121,638 logic cells, 15.2% of them SLVT (run "route 4"). The pins are
 listed in *duvetyn-spa integration*, section Pins, and the power grid in section Power.
 
 Timing plan
@@ -884,7 +885,7 @@ limit to routing and to the SRAMs, whose clock pins join after the tree is built
 beside the nearest leaf. The clock report measures both figures from the routed database
 in both modes at every corner:
 
-.. list-table:: Clock tree of run "route 3" (ps)
+.. list-table:: Clock tree of run "route 4" (ps)
    :header-rows: 1
 
    * - Corner
@@ -892,17 +893,17 @@ in both modes at every corner:
      - Insertion from clk_b
      - Skew
    * - SS
-     - 352.0
-     - 349.2
-     - 36.7
+     - 370.5
+     - 368.0
+     - 34.8
    * - TT
-     - 268.6
-     - 266.2
-     - 29.3
+     - 278.6
+     - 276.4
+     - 26.7
    * - FF
-     - 224.7
-     - 222.7
-     - 26.3
+     - 230.2
+     - 228.3
+     - 23.4
 
 Scan
 ====

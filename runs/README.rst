@@ -7,8 +7,8 @@ day, at SS with 5% OCV, with ideal clocks up to placement. Slack is setup
 slack in ps under the mode's own constraints. Overflow is the number of
 global-route tracks over capacity in the congestion estimate taken at
 placement (place 3 and 4 give only the number of crowded gcells), and for
-the route runs the gcell edges over capacity at global route. Route 2 and
-route 3 give extracted slack at SS after the ECO, and hold at FF.
+the route runs the gcell edges over capacity at global route. Route 2 to
+route 4 give extracted slack at SS after the ECO, and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +135,25 @@ route 3 give extracted slack at SS after the ECO, and hold at FF.
      - 41,249
      - `route_3`_
 
-Sign-off 1 ran on route 2 and sign-off 2 on route 3. Their records are in
+   * - route 4
+     - 98,476 cells
+     - routed, ECO, GDS, clock pins buffered
+     - 3.4
+     - 0.0
+     - 62.1
+     - 173.9
+     - 6.4 at FF
+     - 10 edges
+     - 0
+     - 41,024
+     - `route_4`_
+
+Sign-off 1 ran on route 2, sign-off 2 on route 3 and sign-off 3 on route 4. Their records are in
 `signoff`_.
 
 .. _route_2: route_2.rst
 .. _route_3: route_3.rst
+.. _route_4: route_4.rst
 .. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst
