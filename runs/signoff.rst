@@ -26,16 +26,16 @@ parasitics.
        -12.3 ps over 38 endpoints)
    * - sign-off 3
      - route 4
-     - no verdict: the timing audit of func_a and func_b at SS ran past the
-       session's end and was stopped
+     - no verdict: the timing audit of scan_shift at SS ran past the session's
+       end and was stopped
      - slack (func_a SS -10.7 ps over 15 endpoints, listed as pending); the
        sdc, constrained, exceptions and clocks checks and the goals and
        record were not reported
 
 Sign-off 1 and 2 were stopped after every check but the timing audit had
 reported, because their layouts had already been replaced. On sign-off 3
-the audit ran for over 80 minutes, and its log had not moved for the last
-30, when it was stopped. The early run on the placed DEF (``make early``,
+the audits of func_a and func_b at SS took about an hour each, and that of
+scan_shift started only once they ended and was stopped 37 minutes in. The early run on the placed DEF (``make early``,
 in CI) passes sdc, constrained and exceptions, but on the placement only. Every other
 check passed on both: size, structure, design, coverage, bench, grid,
 equivalence, crossings, LVS, rtl, placement, macros, power, gate
