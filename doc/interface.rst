@@ -747,8 +747,10 @@ reads 1 until a record arrives or the scanners are allowed to run again.
 
 The counters are 32 bits and wrap. A write loads the written bytes. An increment in the
 same core cycle is added to the written value. A read returns the value at the core cycle
-in which the bridge serves the request. After a core reset, with no counter written since,
-N3_RECORDS plus N6_RECORDS equals RECORD_EVENTS whenever STATUS.idle is 1.
+in which the bridge serves the request. RECORD_EVENTS and LOSS_EVENTS count an event one
+core cycle after its transfer on the event port, and STATUS.idle stays 0 until they have.
+After a core reset, with no counter written since, N3_RECORDS plus N6_RECORDS equals
+RECORD_EVENTS whenever STATUS.idle is 1.
 
 Register bridge
 ===============

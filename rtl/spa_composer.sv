@@ -196,9 +196,23 @@ module spa_composer
 
   assign evt_tlast = 1'b1;
 
-  // report what left
-  assign sent_record = transfer && evt_tdata[3:0] == KIND_RECORD;
-  assign sent_loss = transfer && evt_tdata[3:0] == KIND_LOSS;
-  assign busy = evt_tvalid || staged_valid || spare_valid;
+  // report what left, one cycle after the transfer
+  // The pulses are registered so that evt_tready, which arrives late at the
+  // east edge, goes no further than this unit's own registers: unregistered,
+  // it reached the register file's event counters in the strip, and those
+  // paths missed setup in mode A by 10.7 ps at SS. A pulse still to be
+  // counted keeps the composer busy, so that the counters have counted every
+  // event by the time STATUS.idle reads 1.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_record <= 1'b0;
+      sent_loss <= 1'b0;
+    end else begin
+      sent_record <= transfer && evt_tdata[3:0] == KIND_RECORD;
+      sent_loss <= transfer && evt_tdata[3:0] == KIND_LOSS;
+    end
+  end
+
+  assign busy = evt_tvalid || staged_valid || spare_valid || sent_record || sent_loss;
 
 endmodule
