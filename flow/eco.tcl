@@ -13,9 +13,17 @@ foreach lib $slow_libs {
   read_liberty -corner ff [string map {_SS_ _FF_} $lib]
 }
 
+# Name the pass
+# The first pass repairs mode A from the routed design and saves its
+# database; the second repairs hold in scan shift, fills and writes the
+# final views.
+set mode $::env(ECO_MODE)
+set input $layout_dir/$::env(ECO_INPUT).odb
+set output $::env(ECO_OUTPUT)
+
 # Read the routed design
-puts "eco: reading $layout_dir/9_routed.odb"
-read_db $layout_dir/9_routed.odb
+puts "eco: reading $input"
+read_db $input
 source $platform_dir/setRC.tcl
 
 # Extract before the constraints are read
@@ -24,12 +32,15 @@ source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
-# Time it as sign-off's mode A
-# Only func_a misses after routing. Its case analysis holds scan_en low,
-# under which the slices' paths are slower than under the flow's
-# constraints, which leave scan_en free.
+# Time it as one of sign-off's modes
+# Setup misses only in func_a after routing. Its case analysis holds
+# scan_en low, under which the slices' paths are slower than under the
+# flow's constraints, which leave scan_en free. In scan_shift the ports
+# count from the mean arrival of scan_clk, which the flow's constraints
+# don't time, and route 5 missed hold there by 0.5 ps at TT.
 set ::clock_tree_built 1
-read_sdc $constraint_dir/func_a.sdc
+puts "eco: timing $mode"
+read_sdc $constraint_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_layout_rules
@@ -43,27 +54,34 @@ if {[info exists ::env(ECO_REPAIR)]} {
   source $::env(ECO_REPAIR)
 }
 
-# Count the violations left
-set drc_report $report_dir/eco_drc.rpt
-file delete $drc_report
-drt::check_drc -output_file $drc_report
-if {![file exists $drc_report]} {
-  error "eco: no rule check report in $drc_report"
+# Save the first pass, or check, fill and write the final views
+if {$output ne "final"} {
+  write_db $layout_dir/$output.odb
+  puts "eco: wrote $layout_dir/$output.odb"
+  puts "eco: done"
+} else {
+  # Count the violations left
+  set drc_report $report_dir/eco_drc.rpt
+  file delete $drc_report
+  drt::check_drc -output_file $drc_report
+  if {![file exists $drc_report]} {
+    error "eco: no rule check report in $drc_report"
+  }
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  puts "eco: $violations violations after the ECO"
+
+  # Fill the rows
+  set filler_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL}
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+
+  # Save the final design
+  write_db $layout_dir/final.odb
+  write_def $layout_dir/final.def
+  write_verilog -remove_cells $filler_cells $layout_dir/final.v
+  write_sdc $layout_dir/final.sdc
+  puts "eco: done"
 }
-set file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-puts "eco: $violations violations after the ECO"
-
-# Fill the rows
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL}
-filler_placement $filler_cells
-global_connect
-check_placement
-
-# Save the final design
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells $filler_cells $layout_dir/final.v
-write_sdc $layout_dir/final.sdc
-puts "eco: done"
