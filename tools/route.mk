@@ -18,10 +18,15 @@ $(LAYOUT_DIR)/9_routed.odb: PNR_THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/9_routed.odb: $(LAYOUT_DIR)/7_cts.odb $(call content_stamp,route,flow/route.tcl tools/routed_repair.tcl)
 	$(call PNR_STAGE,9_route,flow/route.tcl,ROUTED_REPAIR=tools/routed_repair.tcl)
 
-# Timing ECO on the routed design, then fill
+# Timing ECO on the routed design in mode A
+$(LAYOUT_DIR)/10_eco.odb: PNR_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_routed.odb $(call content_stamp,eco,flow/eco.tcl tools/eco_repair.tcl)
+	$(call PNR_STAGE,10_eco,flow/eco.tcl,ECO_MODE=func_a ECO_INPUT=9_routed ECO_OUTPUT=10_eco ECO_REPAIR=tools/eco_repair.tcl)
+
+# Hold ECO in scan shift, then fill
 $(LAYOUT_DIR)/final.odb: PNR_THREADS = $(ROUTE_THREADS)
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_routed.odb $(call content_stamp,eco,flow/eco.tcl tools/eco_repair.tcl)
-	$(call PNR_STAGE,10_eco,flow/eco.tcl,ECO_REPAIR=tools/eco_repair.tcl)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_eco.odb $(call content_stamp,eco_shift,flow/eco.tcl tools/eco_shift_repair.tcl)
+	$(call PNR_STAGE,11_eco_shift,flow/eco.tcl,ECO_MODE=scan_shift ECO_INPUT=10_eco ECO_OUTPUT=final ECO_REPAIR=tools/eco_shift_repair.tcl)
 
 # Parasitics of the routed design
 $(LAYOUT_DIR)/final.spef: PNR_THREADS = $(ROUTE_THREADS)
