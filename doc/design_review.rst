@@ -18,8 +18,8 @@ passed all eleven runs. The unit benches stand under ``tests/cases/slice``, ``te
 ``tests/cases/clock_switch``, and the protocol models run with ``make model``. The early
 sign-off run (``make early``) holds the placed design's constraints and taps to the
 limits, and the layout check (``make check-layout``) holds the placement to the floorplan
-and scan targets. Run "route 4" is the routed design, with its extracted timing
-(``make final-timing``) and clock report (``make clock-report``), and "sign-off 3" is the
+and scan targets. Run "route 5" is the routed design, with its extracted timing
+(``make final-timing``) and clock report (``make clock-report``), and "sign-off 4" is the
 whole sign-off run on it.
 
 .. list-table:: Review of the plan
@@ -104,8 +104,9 @@ whole sign-off run on it.
      - Exactly 2:1, 740.741 ps and 1481.482 ps with rising edges aligned, in the plan, the
        limits and the constraints.
      - Early sign-off run on the placed design. Routed timing of ``func_a`` at SS, TT and
-       FF (run "route 4") and sign-off's slack check (run "sign-off 3"), which still
-       reads ``evt_tready`` to the event counters about 12 ps short.
+       FF (run "route 5") and sign-off's slack check (run "sign-off 4"). Sign-off 3 read
+       ``evt_tready`` to the event counters 10.7 ps short; the composer now registers its
+       sent pulses, and route 5 meets at SS.
    * - R8
      - With ``scan_en`` held at 1 in the shift constraints, the timer passes no edge
        through the ICGs. Gated registers had no clock in the flow and shift hold was never
@@ -116,8 +117,9 @@ whole sign-off run on it.
        them. A switch side is chosen by holding the other side's enable at 0. The block
        has since dropped its clock gates, so only the two side gates of the switch remain.
      - Routed timing in ``func_a``, ``func_b`` and ``scan_shift`` at SS, TT and FF, hold
-       at FF +6.4 ps in every mode (run "route 4"), and sign-off's slack check (run
-       "sign-off 3").
+       at FF +6.8 ps in the functional modes and +1.8 ps in scan shift, after a hold ECO
+       under the shift constraints (run "route 5"), and sign-off's slack check (run
+       "sign-off 4").
    * - R9
      - The clock path from the north pins through the port buffer, switch and test mux to
        sinks 331 um away took about 475 ps at SS in RVT (limit 380), and LVT missed on
@@ -125,8 +127,8 @@ whole sign-off run on it.
      - serious
      - SLVT for the switch, the test muxes and the clock buffers, no clock gates in the
        tree, clock wires on M4 to M7.
-     - Clock report on the routed design: insertion delay 370.5 ps from ``clk_a`` and
-       368.0 ps from ``clk_b`` at SS, skew 34.8 ps (run "route 4").
+     - Clock report on the routed design: insertion delay 345.9 ps from ``clk_a`` and
+       344.2 ps from ``clk_b`` at SS, skew 32.5 ps (run "route 5").
    * - R10
      - ``clk_a``'s phases are 370.37 ps. The planned switch's stages fell slower than they
        rose, so one phase was 355 to 368 ps in timed simulation. The 370 ps figure held
@@ -138,8 +140,9 @@ whole sign-off run on it.
        370 ps.
      - ``tests/cases/clock_switch`` on the RTL (A, B, A under traffic, three seeds in both
        simulators). Control unit bench (``clock_mux_tb``). The clock report on the routed
-       design gives a distortion of -2.66 ps at SS, so the shorter phase is 367.71 ps at SS,
-       369.67 ps at TT and 369.92 ps at FF (run "route 4"). The miss is listed as pending.
+       design gives a distortion of -0.08 ps at SS and -0.59 ps at FF, so the shorter phase
+       is 370.29 ps at SS, 370.23 ps at TT and 369.78 ps at FF (run "route 5"). The miss at
+       FF is listed as pending.
    * - R11
      - The kit's ``fakeram_256x128`` model ORs each write into the old word, so the table
        clear after reset left stale or unknown bits.
@@ -148,7 +151,7 @@ whole sign-off run on it.
      - reset_both run (seeds 1 and 7) and the slice unit bench (cases "table clear" from
        a random start and "reset clear"), both with the project's model. Sign-off's
        gate simulation runs the bench on the routed netlist with the same model (runs
-       "sign-off 1" to "sign-off 3").
+       "sign-off 1" to "sign-off 4").
    * - R12
      - With an outer IPv6 header on N3, GTP-U starts at byte 62 or 66 in beat 1. Its walk
        ran after the last beat and was not in the latency budget.
@@ -164,8 +167,8 @@ whole sign-off run on it.
      - Hold delay on the short paths ahead of the final write mux, an SLVT read register,
        and a line for hold cells in the loop budget.
      - Hold is repaired after the tree with the nets at the SRAM pins held, then at the
-       SRAM pins. Routed setup meets in ``func_a`` at SS (+3.4 ps) with hold +6.4 ps at
-       FF (run "route 4").
+       SRAM pins. Routed setup meets in ``func_a`` at SS (+2.9 ps) with hold +6.8 ps at
+       FF (run "route 5").
 
 .. list-table:: Review of the revised design
    :header-rows: 1

@@ -10,7 +10,7 @@ mode, how it is tested and which views you will receive. The block's function is
 *duvetyn-spa specification* and its ports, formats and registers in *duvetyn-spa
 interface*.
 
-The figures below come from the routed design of run "route 4".
+The figures below come from the routed design of run "route 5".
 
 Outline
 =======
@@ -255,7 +255,7 @@ placement stitches them by location after global placement. The core is cut into
 strips of equal flop count from west to east, and each chain runs south through the west
 half of its strip and back north through the east half, in bands of four rows.
 
-- The sixteen chains hold 1,463 to 1,464 flops each (run "route 4"). All run on
+- The sixteen chains hold 1,463 to 1,464 flops each (run "route 5"). All run on
   ``scan_clk`` in one domain, so no lockup latches are needed. A full load takes 1,464
   cycles of 4 ns, or 5.9 us.
 - ``scan_out[i]`` is driven by an AND of ``scan_mode`` and the end of chain i, placed next
@@ -279,7 +279,7 @@ on buffers without inversion.
 Hand-off views
 ==============
 
-You will receive the views below. The routed design of run "route 4" gives the GDS, the
+You will receive the views below. The routed design of run "route 5" gives the GDS, the
 netlist and the parasitics. The abstract and the timing models are not written yet.
 
 .. list-table::
@@ -322,14 +322,13 @@ Known limits
 
 - Every figure that rests on the SRAM's timing is an estimate, because the kit gives a
   typical view only.
-- The shortest phase at the clock switch output is 367.71 ps at SS, 369.67 ps at TT and
-  369.92 ps at FF on the routed design (run "route 4"), under the 370 ps that ``clk_a``
-  needs. The switch output falls up to 3 ps early. *duvetyn-spa specification*, section Clocks, gives the
-  figures.
-- Insertion delay is 371 ps at SS from ``clk_a`` and 368 ps from ``clk_b``, and skew
-  over the core's sinks is 35 ps (run "route 4").
-- Sign-off reads ``func_a`` setup at SS from ``evt_tready`` to the event counters about
-  12 ps short. Give ``evt_tready`` the full 300 ps budget only once this is closed.
+- The shortest phase at the clock switch output is 370.29 ps at SS, 370.23 ps at TT and
+  369.78 ps at FF on the routed design (run "route 5"). At FF it is 0.22 ps under the
+  370 ps that ``clk_a`` needs, because the switch output falls 0.59 ps early there. The
+  figure moves with the placement by about 2 ps. *duvetyn-spa specification*, section
+  Clocks, gives the figures.
+- Insertion delay is 346 ps at SS from ``clk_a`` and 344 ps from ``clk_b``, and skew
+  over the core's sinks is 32 ps (run "route 5").
 - Only SLICES = 4 is laid out.
 - The block samples one segment per round trip of each flow and direction. Some
   retransmission cases give a transit or RTT that does not describe one copy of one

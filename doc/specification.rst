@@ -606,9 +606,10 @@ the routed netlist can settle. The figure is judged in simulation at 100 fs reso
 timing analysis reports the path's duty-cycle distortion at each corner beside it. The
 clock switch test (``tests/cases/clock_switch``) gives 370.30 ps on three seeds in both
 simulators on the RTL. On the routed design the clock report (``make clock-report``) gives
-a distortion of -2.66 ps at SS, -0.70 ps at TT and -0.45 ps at FF, so the shorter phase is
-367.71 ps, 369.67 ps and 369.92 ps, and the figure is missed at every corner (run "route
-4"). The buffer at the ``clk_a`` pin takes 1.8 ps of it at SS.
+a distortion of -0.08 ps at SS, -0.14 ps at TT and -0.59 ps at FF, so the shorter phase is
+370.29 ps, 370.23 ps and 369.78 ps: the figure is met at SS and TT and missed by 0.22 ps at
+FF (run "route 5"). The distortion follows the placement of the path's cells and of the
+buffer at the ``clk_a`` pin: on run "route 4" it was -2.66 ps at SS.
 The sign-off bench may not look inside the design, so this figure comes from the clock
 report and the clock switch test.
 
@@ -717,7 +718,7 @@ the 16 SRAMs of 16.72 x 84 um take 22,472 um2, 37,033 um2 in all. At 63% utiliza
 core needs 37,033 / 0.63 = 58,783 um2. With a die of 1.6:1 and a margin of 2.16 um around
 the core, the core comes to 707 rows of 0.27 um by 5,704 sites, 308.02 x 190.89 um, and the
 die to 312.34 x 195.21 um. The utilization at the start is 63.0% (runs "place 5" and
-"route 4").
+"route 5").
 
 The SRAMs stand in eight columns of two, flush with the south edge of the core. Each slice
 owns two columns that face each other across a channel, the west column mirrored (MY) so
@@ -763,12 +764,12 @@ Only M6 crosses the SRAMs from west to east (they block M1 to M4, and M5 and M7 
 vertically). Over the columns M6 has 168 / 0.064 = 2,625 tracks, which the crossbar's
 record buses and the slices' event buses share with the M6 straps. The wires that run at
 the foot of the channels also take the margin below the core. Global routing keeps a
-reserve of 15% on M2 to M5 and ends with about a dozen gcell edges one track over capacity,
-all at an SRAM pin edge in the gap or in the margin below the columns. Detailed routing
-closes them with no violation (runs "route 2" to "route 4").
+reserve of 15% on M2 to M5 and ends with 10 to 20 gcell edges one or two tracks over
+capacity, all at an SRAM pin edge in the gap or in the margin below the columns. Detailed
+routing closes them with no violation (runs "route 2" to "route 5").
 
 The placed design takes 40,479 um2 (69% of the core) after scan, port buffers and repair.
-The routed design has 121,638 logic cells, 15.2% of them SLVT (run "route 4"). The pins are
+The routed design has 117,475 logic cells, 15.0% of them SLVT (run "route 5"). The pins are
 listed in *duvetyn-spa integration*, section Pins, and the power grid in section Power.
 
 Timing plan
@@ -885,7 +886,7 @@ limit to routing and to the SRAMs, whose clock pins join after the tree is built
 beside the nearest leaf. The clock report measures both figures from the routed database
 in both modes at every corner:
 
-.. list-table:: Clock tree of run "route 4" (ps)
+.. list-table:: Clock tree of run "route 5" (ps)
    :header-rows: 1
 
    * - Corner
@@ -893,17 +894,17 @@ in both modes at every corner:
      - Insertion from clk_b
      - Skew
    * - SS
-     - 370.5
-     - 368.0
-     - 34.8
+     - 345.9
+     - 344.2
+     - 32.5
    * - TT
-     - 278.6
-     - 276.4
-     - 26.7
+     - 261.5
+     - 260.0
+     - 23.5
    * - FF
-     - 230.2
-     - 228.3
-     - 23.4
+     - 217.1
+     - 215.7
+     - 20.9
 
 Scan
 ====

@@ -8,7 +8,7 @@ slack in ps under the mode's own constraints. Overflow is the number of
 global-route tracks over capacity in the congestion estimate taken at
 placement (place 3 and 4 give only the number of crowded gcells), and for
 the route runs the gcell edges over capacity at global route. Route 2 to
-route 4 give extracted slack at SS after the ECO, and hold at FF.
+route 5 give extracted slack at SS after the ECO, and hold at FF (route 5: the worst in any mode).
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,18 @@ route 4 give extracted slack at SS after the ECO, and hold at FF.
      - 0
      - 41,024
      - `route_4`_
+   * - route 5
+     - 97,125 cells
+     - routed, ECO in func_a and scan shift, GDS, registered sent pulses
+     - 2.9
+     - 0.0
+     - 70.8
+     - 174.0
+     - 1.8 at FF
+     - 20 edges
+     - 0
+     - 40,547
+     - `route_5`_
 
 Sign-off 1 ran on route 2, sign-off 2 on route 3 and sign-off 3 on route 4. Their records are in
 `signoff`_.
@@ -154,6 +166,7 @@ Sign-off 1 ran on route 2, sign-off 2 on route 3 and sign-off 3 on route 4. Thei
 .. _route_2: route_2.rst
 .. _route_3: route_3.rst
 .. _route_4: route_4.rst
+.. _route_5: route_5.rst
 .. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst
