@@ -35,6 +35,8 @@ module composer_tb;
   int records_sent;
   int losses_sent;
   int transfers;
+  int record_transfers;
+  int loss_transfers;
   int record_pushes;
   int loss_pushes;
   int model_last;
@@ -186,10 +188,19 @@ module composer_tb;
   end
 
   // check every word that leaves
+  // While busy is low, every event that has left must already have given its
+  // sent pulse, so that the counters agree with STATUS.idle.
   always @(posedge clk) begin
     cycle++;
+    if (!rst && !busy && (records_sent != record_transfers || losses_sent != loss_transfers)) begin
+      $display("FAIL idle with %0d records and %0d losses sent but %0d and %0d counted",
+               record_transfers, loss_transfers, records_sent, losses_sent);
+      errors++;
+    end
     if (!rst && evt_tvalid && evt_tready) begin
       transfers++;
+      record_transfers += int'(evt_tdata[3:0] == KIND_RECORD);
+      loss_transfers += int'(evt_tdata[3:0] == KIND_LOSS);
       last_transfer_cycle = cycle;
       if (expected_stream.size() == 0) begin
         $display("FAIL event with nothing expected");
