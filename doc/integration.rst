@@ -115,8 +115,8 @@ You connect the chip's grid to them from M8.
 
 The block's static IR drop must stay within 3% on each rail, with 4 mW in each SRAM. In a
 hierarchy the drops of the levels add, so the limit is shared between the block and the
-chip's grid above it. Fed ideally over its M7 pins, the block drops 2.21% on VDD and 2.64%
-on VSS (run "sign-off 3"), so its own share must be agreed with you before the chip's grid
+chip's grid above it. Fed ideally over its M7 pins, the block drops 2.40% on VDD and 2.48%
+on VSS (run "sign-off 4"), so its own share must be agreed with you before the chip's grid
 is planned.
 
 Pins

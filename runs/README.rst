@@ -160,7 +160,7 @@ route 5 give extracted slack at SS after the ECO, and hold at FF (route 5: the w
      - 40,547
      - `route_5`_
 
-Sign-off 1 ran on route 2, sign-off 2 on route 3 and sign-off 3 on route 4. Their records are in
+Sign-off 1 ran on route 2, sign-off 2 on route 3, sign-off 3 on route 4 and sign-off 4 on route 5. Their records are in
 `signoff`_.
 
 .. _route_2: route_2.rst

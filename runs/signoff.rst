@@ -31,8 +31,14 @@ parasitics.
      - slack (func_a SS -10.7 ps over 15 endpoints, listed as pending); the
        sdc, constrained, exceptions and clocks checks and the goals and
        record were not reported
+   * - sign-off 4
+     - route 5
+     - SIGNOFF OPEN: 27 checks passed, goals open, 6 not applicable
+     - goals: no run measures ``bench_min_clock_pulse_ps`` (the 'tool:' row
+       of the pending list); nothing else fails
 
-Sign-off 1 and 2 were stopped after every check but the timing audit had
+Sign-off 4 is the first whole run with a verdict: SIGNOFF OPEN, with only
+the clock pulse goal open. Sign-off 1 and 2 were stopped after every check but the timing audit had
 reported, because their layouts had already been replaced. On sign-off 3
 the audits of func_a and func_b at SS took about an hour each, and that of
 scan_shift started only once they ended and was stopped 37 minutes in. The early run on the placed DEF (``make early``,
@@ -40,6 +46,73 @@ in CI) passes sdc, constrained and exceptions, but on the placement only. Every 
 check passed on both: size, structure, design, coverage, bench, grid,
 equivalence, crossings, LVS, rtl, placement, macros, power, gate
 simulation, parasitics, corners, IR drop, routing, DRC and mutants.
+
+Sign-off 4
+==========
+
+The first whole run to reach its verdict, in 7,846 s with ``-j 6`` and
+``--record``. Its timing audit ran ``func_a`` and ``func_b`` side by side,
+then ``scan_shift``, about an hour each. It wrote ``runs/signoff.csv``,
+which the record check of later runs compares against.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  bench        17 of 17 items passed, 95 s
+   PASS  coverage     5 of 5 items passed, 98 s
+   PASS  placement    4 of 4 items passed, 135 s
+   PASS  grid         7 of 7 items passed, 229 s
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  lvs          7 of 7 items passed, 483 s
+   PASS  crossings    17 of 17 items passed, 770 s
+   PASS  macros       7 of 7 items passed, 1000 s
+   PASS  rtl          7 of 7 items passed, 1128 s
+   PASS  power        6 of 6 items passed, 1217 s
+   PASS  gatesim      22 of 22 items passed, 1537 s
+   PASS  parasitics   3 of 3 items passed, 1558 s
+   PASS  electrical   19 of 19 items passed, 1558 s
+   PASS  slack        63 of 63 items passed, 1567 s
+   PASS  corners      14 of 14 items passed, 1567 s
+   PASS  ir           2 of 2 items passed, 1849 s
+   PASS  routing      5 of 5 items passed, 2025 s
+   PASS  drc          3 of 3 items passed, 2490 s
+   PASS  mutants      2 of 2 items passed, 2568 s
+   PASS  exceptions   3 of 3 items passed, 7843 s
+   PASS  constrained  26 of 26 items passed, 7845 s
+   PASS  clocks       21 of 21 items passed, 7845 s
+   PASS  sdc          35 of 35 items passed, 7846 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        2 of 3 items passed, 0 s
+           error bench_min_clock_pulse_ps: this run measured no figure bench_min_clock_pulse_ps; ... [open: tool: the testbench may not look inside the design ...]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_sustained_permille=994 bench_event_latency_cycles=13 synth_cells=97109 die_area_um2=60803 core_area_um2=58632 cell_area_um2=17984 wire_length_um=1.4255e+06 power_mw=210.52 period_ns=0.74074 setup_slack_ns=0.003862 hold_slack_ns=0.001108 timed_endpoints=1.4808e+05 exceptions=29 excepted_endpoints=9858 max_delays_ns=0.74
+   SIGNOFF OPEN duvetyn_spa (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst slack of each mode, from the slack check's items:
+
+.. code-block:: text
+
+   setup/func_a/SS 0.003862 ns (at least 0), gen_slice[2].u_slice.u_way0.u_ram/rd_out[121] to gen_slice[2].u_slice.read_stale_age[0]$_DFF_P_/D
+   hold/func_a/FF 0.006871 ns (at least 0), u_crossbar.launch[143]$_DFF_P_/QN to u_crossbar.gen_tap[0].u_fifo.entries[5][130]$_DFFE_PP_/SI
+   setup/func_b/SS 0.080493 ns (at least 0), u_bridge.access_strobe[0]$_DFFE_PP_/QN to u_regs.counter[1][31]$_DFF_P_/D
+   setup/scan_shift/SS 0.1719 ns (at least 0), core_rst_n to u_crossbar.front_ready[1]$_DFF_P_/D
+   hold/scan_shift/TT 0.001108 ns (at least 0), axil_wdata[12] to u_bridge.w_data[12]$_DFFE_PP_/D
+   hold/scan_shift/FF 0.001344 ns (at least 0), axil_wdata[8] to u_bridge.w_data[8]$_DFFE_PP_/D
+   drop/VDD 2.3954 % (at most 3), 16.8 mV at clkbuf_4_2_0_u_clock_mux_core_clk (92.988, 65.07)
+   drop/VSS 2.4756 % (at most 3), 17.3 mV at clkbuf_leaf_888_u_clock_mux_core_clk (205.254, 190.08)
+
+The ``evt_tready`` paths that failed on sign-off 3 no longer lead: the worst
+setup path in ``func_a`` is an SRAM read into the slice's age compare, an
+estimate since the SRAM's view is typical only. Hold in ``scan_shift`` at
+the register-port inputs meets by only 1.1 ps at TT and 1.3 ps at FF, under
+the 5 ps that the ECO aims at.
 
 Sign-off 3
 ==========
