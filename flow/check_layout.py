@@ -40,6 +40,7 @@ utilization_target = float(settings["core_utilization"])
 aspect_target = float(settings["aspect_ratio"])
 halo = float(settings["sram_halo"])
 sram_gap = float(settings["sram_gap"])
+sram_lift = float(settings["sram_lift"])
 chain_count = int(settings["chains"])
 sram_master = settings["sram_master"]
 min_channel = 14.0
@@ -144,18 +145,18 @@ wrong = [f"{name} {orient}" for (slice_index, way), (name, x, y, orient) in sort
 report("macro orientation", not wrong,
        "west columns MY, east columns R0" if not wrong else "; ".join(wrong))
 
-# Check the columns stand flush south
+# Check the columns stand the lift above the south edge
 columns = {}
 for (slice_index, way), (name, x, y, orient) in srams.items():
     columns.setdefault((slice_index, way // 2), []).append((y, x, name))
 bad_columns = []
 for key, column in sorted(columns.items()):
     column.sort()
-    if len(column) != 2 or abs(column[0][0] - core[1]) > 0.001 \
+    if len(column) != 2 or abs(column[0][0] - core[1] - sram_lift) > 0.001 \
             or abs(column[1][0] - column[0][0] - sram_height - sram_gap) > 0.001 or abs(column[1][1] - column[0][1]) > 0.001:
         bad_columns.append(f"slice {key[0]} column {key[1]}")
-report("SRAMs flush south in columns", not bad_columns and len(columns) == 2 * slices,
-       f"{len(columns)} columns of two from y {core[1]:.2f}, {sram_gap:.2f} um apart" if not bad_columns else ", ".join(bad_columns))
+report("SRAMs in columns above the south edge", not bad_columns and len(columns) == 2 * slices,
+       f"{len(columns)} columns of two from y {core[1] + sram_lift:.2f}, {sram_gap:.2f} um apart" if not bad_columns else ", ".join(bad_columns))
 
 # Check the channels between the columns
 column_x = sorted((column[0][1], key) for key, column in columns.items())
@@ -171,7 +172,7 @@ for gap, left_key, right_key in gaps:
         bad_gaps.append(f"slices {left_key[0]} and {right_key[0]} apart by {gap:.2f} um")
 west_band = column_x[0][0] - core[0]
 east_band = core[2] - column_x[-1][0] - sram_width
-strip = core[3] - core[1] - 2 * sram_height
+strip = core[3] - max(y for name, x, y, orient in srams.values()) - sram_height
 for name, width in (("west band", west_band), ("east band", east_band), ("strip", strip)):
     if width - halo < min_channel:
         bad_gaps.append(f"{name} {width:.2f} um")

@@ -46,7 +46,7 @@ set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
 set min_channel 14.0
-set least_height [expr {2 * $sram_height + $sram_gap + $sram_halo + $min_channel}]
+set least_height [expr {$sram_lift + 2 * $sram_height + $sram_gap + $sram_halo + $min_channel}]
 if {$core_height < $least_height} {
   error [format "floorplan: core height %.2f um leaves no strip above the SRAM columns" $core_height]
 }
@@ -76,7 +76,7 @@ set side_space [expr {$core_width - $sram_span}]
 # Share the side space as 46 to 26, parsers and hashes west, composer east
 set west_band [expr {$site_width * round($side_space * 46.0 / 72.0 / $site_width)}]
 set east_band [expr {$side_space - $west_band}]
-set strip [expr {$core_height - 2 * $sram_height - $sram_gap}]
+set strip [expr {$core_height - $sram_lift - 2 * $sram_height - $sram_gap}]
 puts [format "floorplan: west band %.2f um, %d slices of %.2f um, east band %.2f um, strip %.2f um" \
   $west_band $slices $slice_pitch $east_band $strip]
 foreach {name width} [list "west band" $west_band "east band" $east_band] {
@@ -86,6 +86,8 @@ foreach {name width} [list "west band" $west_band "east band" $east_band] {
 }
 
 # Face each slice's two columns across its channel
+# The columns stand a lift above the south edge, so that the wires passing
+# under them have a channel of their own beneath the halo.
 # The upper SRAM of a column stands a gap above the lower one. Abutted, the
 # router broke M4 spacing between their end pins, and the gap adds
 # horizontal tracks across the columns.
@@ -95,7 +97,7 @@ foreach inst $srams {
     error "floorplan: $name names no slice and way"
   }
   set slice_x [expr {$core_x + $west_band + $slice * $slice_pitch}]
-  set y [expr {$core_y + ($way % 2) * ($sram_height + $sram_gap)}]
+  set y [expr {$core_y + $sram_lift + ($way % 2) * ($sram_height + $sram_gap)}]
   if {$way < 2} {
     set x $slice_x
     set orient MY

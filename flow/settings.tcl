@@ -65,6 +65,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set sram_halo 2.0
 set sram_gap 4.32
+# The columns stand 2.16 um (8 rows, 15 M4 tracks) above the core's south
+# edge. Flush south, the nets that pass under the back-to-back columns had
+# only the 2.16 um margin, and 34 gcell edges there were over capacity.
+set sram_lift 2.16
+
+# Insertion delay limit of the core clock at SS, from clk_a and clk_b
+set clock_latency_limit 380.0
 
 # Synchronizer stages and the clock switch stay out of the chains
 set scan_exclude {*.sync_stage* *.reset_stage* u_clock_mux.*}
