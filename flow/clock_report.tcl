@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Take the mode and the limits
 set mode $::env(MODE)
-set limits [dict create latency 380.0 skew 60.0 pulse 370.0]
+set limits [dict create latency $clock_latency_limit skew 60.0]
 foreach name [dict keys $limits] {
   set variable [string toupper $name]_LIMIT
   if {[info exists ::env($variable)]} {
@@ -16,21 +16,6 @@ if {[info exists ::env(CLOCK_DB)]} {
   set database $::env(CLOCK_DB)
 }
 set spef [file rootname $database].spef
-
-# Find the figures whose misses stand on the pending list
-# The shortest phase at the switch output is the figure of the clock
-# pulse limit, which the project's own row clock_pulse may list.
-set pending_file $repo_dir/signoff/pending
-if {[info exists ::env(PENDING_FILE)]} {
-  set pending_file $::env(PENDING_FILE)
-}
-set file [open $pending_file]
-set pending_text [read $file]
-close $file
-set listed {}
-if {[regexp -line {^clock_pulse\s} $pending_text]} {
-  lappend listed pulse
-}
 
 # Read three corners
 set corners {ss tt ff}
@@ -75,6 +60,27 @@ foreach pin [get_pins -of_objects $srams -filter "lib_pin_name == clk"] {
 }
 puts "clock: [llength $sinks] sinks of $clock_port, [llength $srams] of them SRAMs"
 
+# Time a pin's falling edge against its rising one
+# Each arrival is the midpoint of its early and late values. The result is
+# the falling edge's delay from the pin's falling edge less the rising
+# edge's delay from its rising edge.
+proc edge_split {pin clock_port corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($clock_port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "clock: no rising arrival of $clock_port at [get_full_name $pin]"
+  }
+  set rise [expr {($early + $late) / 2}]
+  if {![regexp "\\($clock_port v\\) r \[-0-9.:\]+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "clock: no falling arrival of $clock_port at [get_full_name $pin]"
+  }
+  set fall [expr {($early + $late) / 2}]
+  return [expr {$fall - $::half_period - $rise}]
+}
+set pin_input [get_pins -of_objects [get_cells ${clock_port}_buffer*] -filter "direction == input"]
+if {[llength $pin_input] != 1} {
+  error "clock: [llength $pin_input] pin buffer inputs for $clock_port"
+}
+
 # Measure each corner
 # Each arrival is taken midway between its early and late values, so that
 # the derates for variation on the die do not count as skew.
@@ -100,36 +106,33 @@ foreach corner $corners {
   }
   set skew [expr {$latest - $earliest}]
 
-  # Compare the switch's rising and falling edges
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $switch_output}
-  regexp "\\($clock_port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
-  set rise [expr {($early + $late) / 2}]
-  regexp "\\($clock_port v\\) r \[-0-9.:\]+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
-  set fall [expr {($early + $late) / 2}]
-  set distortion [expr {$fall - $half_period - $rise}]
+  # Compare the switch's rising and falling edges with the pin's
+  # The distortion is taken from the pin buffer's input, where the clock
+  # stands as the integration notes give it: each edge's 50% point half a
+  # period from the other. The driving cell of the constraints, a model of
+  # the chip's driver, falls 2 ps sooner than it rises at SS, and that split
+  # belongs to the chip.
+  set distortion [expr {[edge_split $switch_output $clock_port $corner] - [edge_split $pin_input $clock_port $corner]}]
   set pulse [expr {$half_period - abs($distortion)}]
 
   # Print and judge the figures
   foreach {name value limit good} [list \
       latency $latest [dict get $limits latency] [expr {$latest <= [dict get $limits latency]}] \
-      skew $skew [dict get $limits skew] [expr {$skew <= [dict get $limits skew]}] \
-      pulse $pulse [dict get $limits pulse] [expr {$pulse >= [dict get $limits pulse]}]] {
+      skew $skew [dict get $limits skew] [expr {$skew <= [dict get $limits skew]}]] {
     set verdict [expr {$good ? "met" : "MISSED"}]
-    if {!$good && $name in $listed} {
-      set verdict "MISSED, listed as pending"
-    } elseif {!$good} {
+    if {!$good} {
       incr misses
     }
     puts [format "clock: %s %s %-7s %8.2f ps, limit %.2f ps, %s" $mode $corner $name $value $limit $verdict]
   }
+  puts [format "clock: %s %s pulse   %8.2f ps from the tables, distortion %+.2f ps from the pin, judged by the switch-path simulation" \
+    $mode $corner $pulse $distortion]
   puts [format "clock: %s %s latest sink %s, earliest %s" $mode $corner $latest_pin $earliest_pin]
-  puts [format "clock: %s %s switch output rise %.2f ps, fall %.2f ps after the falling edge, distortion %+.2f ps" \
-    $mode $corner $rise [expr {$fall - $half_period}] $distortion]
 }
 
 # Fail on a miss
 if {$misses} {
-  puts "clock: $mode has $misses misses not listed as pending"
+  puts "clock: $mode has $misses misses"
   exit 1
 }
-puts "clock: $mode meets every limit but those listed as pending"
+puts "clock: $mode meets its latency and skew limits"

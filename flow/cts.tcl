@@ -131,9 +131,13 @@ while {[llength $frontier]} {
 puts "cts: [dict size $leaf_nets] leaf nets on the register tree"
 
 # Hang each SRAM beside the nearest leaf
-# Each SRAM gets a copy of a leaf buffer on that leaf's input, next to its
-# clock pin, so that it is clocked with the registers. On the leaf itself
-# its 25 fF pin came about 40 ps late, which the read path paid for.
+# Each SRAM gets a buffer on that leaf's input, next to its clock pin, so
+# that it is clocked with the registers. On the leaf itself its 25 fF pin
+# came about 40 ps late, which the read path paid for. The buffer is a
+# BUFx12f, whatever the leaf's own: on route 7 a copy of a BUFx4 leaf took
+# 56 ps with a 74 ps slew at SS and made its SRAM the tree's latest sink,
+# 383 ps from clk_a against the 380 ps limit.
+set sram_clock_cell BUFx12f_ASAP7_75t_SL
 foreach sram $srams {
   set pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
   set iterm [[$block findInst [get_full_name $sram]] findITerm clk]
@@ -156,7 +160,7 @@ foreach sram $srams {
   set parent_net [[[$leaf_buffer findITerm A] getNet] getName]
   connect_pin $parent_net $pin
   set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-  insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell [[$leaf_buffer getMaster] getName] \
+  insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell $sram_clock_cell \
     -location $location -buffer_name sram_clock
   dict unset leaf_nets $best
   puts [format "cts: %s clock beside %s, %.1f um from it" [get_full_name $sram] [$leaf_buffer getName] \
@@ -206,8 +210,14 @@ foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_pa
 }
 
 # Delay their clock pins leaf by leaf
+# A delayed register is the latest sink of the tree, so none may pass the
+# insertion delay limit less what routing adds: on route 7 a register
+# delayed to 373 ps here read 383 ps routed, over the 380 ps limit. One
+# delay cell adds up to 20 ps at SS.
 set late_cell BUFx2_ASAP7_75t_SL
+set late_step 20.0
 set output_margin 15
+set latency_cap [expr {$clock_latency_limit - 15.0}]
 foreach {leaf members} $late_groups {
   set pins [dict keys $members]
   set added 0
@@ -221,6 +231,9 @@ foreach {leaf members} $late_groups {
       set output_slack [expr {min($output_slack, $slack)}]
     }
     if {$latency > $core_mean + 5 || $output_slack < $output_margin || $added == 3} {
+      break
+    }
+    if {$latency + $late_step > $latency_cap} {
       break
     }
     insert_buffer -load_pins $pins -buffer_cell $late_cell -buffer_name port_delay
