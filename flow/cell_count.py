@@ -21,7 +21,7 @@ origins = [
     ("tap and end cells", r"^(TAP_|PHY_EDGE)"),
     ("SRAMs", None),
     ("port buffers", r"^(input|output)\d+$"),
-    ("clock pin buffers", r"^(clk_a|clk_b|scan_clk)_buffer\d*$"),
+    ("clock switch buffers", r"^(clk_a|clk_b|scan_clk|scan_mode_switch)_buffer\d*$"),
     ("scan enable tree and scan-out gates", r"^(scan_en_buffer|scan_out_gate)_"),
     ("clock tree", r"^(clkbuf_|clkload|sram_clock|control_delay|port_delay|root_delay)"),
     ("slew and load repair", r"^(load_slew|max_cap|max_length|wire)\d*"),

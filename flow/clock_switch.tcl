@@ -3,16 +3,35 @@
 # Buffer the clock pins
 # buffer_ports leaves clock inputs alone. ctl_clk drives a single gate of
 # the switch, while the other three fan out to its gates and synchronizers.
-foreach port {clk_a clk_b scan_clk} {
-  insert_buffer -net $port -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name ${port}_buffer -net_name ${port}_buffered
+# The core clocks' buffers are the RVT BUFx6f; see the sizes below.
+foreach {port cell} {clk_a BUFx6f_ASAP7_75t_R clk_b BUFx6f_ASAP7_75t_R scan_clk BUFx6f_ASAP7_75t_SL} {
+  insert_buffer -net $port -buffer_cell $cell -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# Size the join for equal rise and fall
-# With the NOR2x1 of the RTL, the switch output's falling edge came 0.21 ps
-# early at SS and TT and 0.63 ps at FF against the rising one (route 6),
-# against a margin of 0.37 ps. The NOR2x1p5 gives -0.14, +0.12 and -0.20 ps
-# on the same wires, read stage by stage from the three corners' tables.
+# Buffer the mode input of the switch's test muxes
+# scan_mode is held by case analysis in every mode, yet the timer still
+# carries its slew through the test muxes into the late clock. Over the long
+# net from the pin that slew reached 23 ps and made the scan clock 6 ps later
+# for hold than for setup at FF. A buffer beside the gates keeps it sharp.
+insert_buffer -load_pins [list [get_pins u_clock_mux.u_core_scan/B] [get_pins u_clock_mux.u_ctl_scan/B] \
+  [get_pins u_clock_mux.u_scan_mode_inv/A]] -buffer_cell BUFx4f_ASAP7_75t_SL \
+  -buffer_name scan_mode_switch_buffer -net_name scan_mode_switch
+
+# Size the switch for equal rise and fall
+# The shorter phase at the switch output must be at least 370 ps of the
+# 370.37 ps half period, so rise and fall through the switch may differ by
+# 0.37 ps at most, at SS, TT and FF. The Liberty tables err by more than
+# that on these stages, so the sizes come from the transistor-level
+# simulation of the routed path (make switch-sim), stage by stage. On route
+# 6 the SLVT pin buffers' falls were 1.2 ps later than their rises at SS and
+# 0.6 ps at FF, and the path in all stretched the high phase by 1.43, 0.65
+# and 0.05 ps at SS, TT and FF. The RVT buffers' split falls from SS to FF
+# in step with the rest of the path, and the larger LVT gate on clk_a lifts
+# its FF figure: with both on the same wires the simulation read +0.04,
+# +0.18 and +0.11 ps on clk_a and +0.04, +0.07 and -0.07 ps on clk_b.
+# The join stays the NOR2x1p5 of route 6.
 replace_cell [get_cells u_clock_mux.u_combine] [get_lib_cells */NOR2x1p5_ASAP7_75t_SL]
+replace_cell [get_cells u_clock_mux.u_gate_a] [get_lib_cells */ICGx4DC_ASAP7_75t_L]
 
 # Find the clock pins on the north edge
 proc pin_x {name} {
@@ -37,7 +56,7 @@ set switch_layout [list \
   clk_b_buffer      {clk_b_buffer*}                                0 [expr {$b_x - 0.270}] \
   scan_clk_buffer   {scan_clk_buffer*}                             0 [expr {$scan_x - 0.270}] \
   ctl_scan          u_clock_mux.u_ctl_scan                         1 [expr {$ctl_x - 0.162}] \
-  gate_a            u_clock_mux.u_gate_a                           1 [expr {$a_x - 0.513}] \
+  gate_a            u_clock_mux.u_gate_a                           2 [expr {$a_x - 2.106}] \
   combine           u_clock_mux.u_combine                          1 [expr {$a_x + 0.756}] \
   gate_b            u_clock_mux.u_gate_b                           1 [expr {$b_x - 0.513}] \
   core_scan         u_clock_mux.u_core_scan                        1 [expr {$scan_x - 0.162}] \
@@ -45,6 +64,7 @@ set switch_layout [list \
   core_function     u_clock_mux.u_core_function                    2 [expr {$a_x + 0.756}] \
   core_out          u_clock_mux.u_core_out                         2 [expr {$a_x + 1.134}] \
   scan_mode_inv     u_clock_mux.u_scan_mode_inv                    2 [expr {$b_x + 0.756}] \
+  scan_mode_buffer  {scan_mode_switch_buffer*}                     2 [expr {$b_x + 0.162}] \
   enable_a          {u_clock_mux.enable_a*}                         3 [expr {$a_x - 1.080}] \
   select_a_2        {u_clock_mux.u_select_sync_a.sync_stage2*}      3 [expr {$a_x - 2.160}] \
   enable_seen_a_2   {u_clock_mux.u_enable_sync_a.sync_stage2*}      3 [expr {$a_x - 3.240}] \
