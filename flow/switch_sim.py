@@ -333,6 +333,12 @@ def prepare(deck, subcircuits, swaps):
     return folder
 
 
+# Tell whether a run stopped on a collapsed time step
+def stalled(folder):
+    with open(os.path.join(folder, "ngspice.log"), errors="replace") as handle:
+        return "Timestep too small" in handle.read()
+
+
 # Check the simulator's own log
 def check_log(folder, code):
     log = os.path.join(folder, "ngspice.log")
@@ -497,10 +503,27 @@ def main():
             runs[corner] = subprocess.Popen(["ngspice", "-b", "-r", "switch.raw", "switch.sp"], cwd=folder,
                                             stdout=log, stderr=subprocess.STDOUT)
     # Wait for the runs and stop them all at the time-out
+    # A run whose time step collapses under the trapezoidal rule, as at the
+    # tiny inner node of a weak stacked gate, is run once more with Gear
+    # integration, which damps the ringing that stalls it.
     codes = {}
+    retried = set()
     while len(codes) < len(runs):
-        for corner, process in runs.items():
+        for corner, process in list(runs.items()):
             if corner not in codes and process.poll() is not None:
+                folder = os.path.join(args.work, corner)
+                if corner not in retried and stalled(folder):
+                    retried.add(corner)
+                    say(f"{corner} time step too small under the trapezoidal rule, simulated again with Gear integration")
+                    bench = os.path.join(folder, "switch.sp")
+                    with open(bench) as handle:
+                        text = handle.read()
+                    with open(bench, "w") as handle:
+                        handle.write(text.replace("\n.options klu\n", "\n.options klu method=gear\n", 1))
+                    with open(os.path.join(folder, "ngspice.log"), "w") as log:
+                        runs[corner] = subprocess.Popen(["ngspice", "-b", "-r", "switch.raw", "switch.sp"], cwd=folder,
+                                                        stdout=log, stderr=subprocess.STDOUT)
+                    continue
                 codes[corner] = process.returncode
                 say(f"{corner} simulated in {time.time() - started:.0f} s")
         if time.time() - started > args.timeout:
@@ -557,7 +580,7 @@ def main():
         verdict = "PASS" if min(high, low) >= args.limit else "MISSED"
         verdicts[corner] = verdict
         say(f"{corner} shortest high {high:.3f} ps, low {low:.3f} ps, limit {args.limit:.0f} ps, {verdict}, "
-            f"clock report {figures[corner]:.2f} ps")
+            f"clock report {figures[corner]:.2f} ps" + (", Gear integration" if corner in retried else ""))
 
     missed = [corner for corner, verdict in verdicts.items() if verdict != "PASS"]
     if missed:

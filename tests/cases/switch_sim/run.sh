@@ -15,7 +15,7 @@ mkdir -p "$FOLDER"
 # run the weak output gate at every corner
 echo "switch sim cases: $(basename "$CASE") must miss at ss, tt and ff"
 $PYTHON "$ROOT/flow/switch_sim.py" --decks "$DECKS" --work "$FOLDER" --report "$FOLDER/switch_pulse.rpt" \
-  --clock-report "$CLOCK_REPORT" --kit "$KIT" --case "$CASE" --pending /dev/null 2>&1 | tee "$FOLDER/run.log" | grep -E '^switch sim: (.* simulated in|.. shortest high .*clock report|MISSED at|PASS at|ERROR)'
+  --clock-report "$CLOCK_REPORT" --kit "$KIT" --case "$CASE" --pending /dev/null 2>&1 | tee "$FOLDER/run.log" | grep -E '^switch sim: (.* simulated in|.* with Gear integration|.. shortest high .*clock report|MISSED at|PASS at|ERROR)'
 code=${PIPESTATUS[0]}
 
 # pass only on a miss at every corner
