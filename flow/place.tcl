@@ -29,6 +29,20 @@ write_db $layout_dir/5_stitched.odb
 # Sign-off asks for a buffer between each port that switches and the logic.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers from repair
+# Route 7's setup repair rebuffered n6_tvalid's port net and left two gates
+# on the port itself, which sign-off's electrical check refused. The nets
+# between the ports and their buffers are kept from every later repair.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "place: $port_nets port nets kept from repair"
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 puts "place: repairing the design"

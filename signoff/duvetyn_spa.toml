@@ -2,6 +2,9 @@
 
 include = ["signoff/duvetyn_spa.limits.toml", "signoff/coverage.toml", "signoff/crossings.toml"]
 design = "design.json"
+# The timing audits of a mode at SS took about an hour each on route 7, and
+# one ran past the default allowance with the machine fully loaded.
+patience = 6
 
 [files]
 synth = "build/synth/duvetyn_spa.v"
