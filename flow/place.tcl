@@ -50,7 +50,7 @@ foreach bterm [$block getBTerms] {
   if {$port eq "ctl_clk" || [llength $loads] == 0} {
     continue
   }
-  if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name input$next_buffer
