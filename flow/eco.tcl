@@ -27,6 +27,7 @@ set output $::env(ECO_OUTPUT)
 # Read the routed design
 puts "eco: reading $input"
 read_db $input
+set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 
 # Extract before the constraints are read
@@ -53,6 +54,66 @@ read_sdc $constraint_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_layout_rules
+
+# Put back the port buffers that repair took out
+# Sign-off wants a buffer between each switching port and the logic. On
+# route 7 placement's setup repair had rebuffered n6_tvalid's port net and
+# left an AND3 and a NAND2 on the port itself. The first pass gives each
+# input (ctl_clk, a clock pin with one switch gate, aside) whose net has
+# anything but one buffer a buffer of its own, routes it, and keeps every
+# port net from the repair that follows. Keeping the port nets from repair
+# from placement on cost route 8 about 20 ps on that port's path, which no
+# later repair could recover.
+if {$mode eq "func_a"} {
+  set next_buffer 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^input(\d+)$} [$inst getName] -> number] && $number >= $next_buffer} {
+      set next_buffer [expr {$number + 1}]
+    }
+  }
+  set restored {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[$bterm getName] eq "ctl_clk" || [llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend restored [$bterm getName]
+  }
+  if {[llength $restored] > 0} {
+    global_route -start_incremental
+    foreach port $restored {
+      set net [$block findNet $port]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      insert_buffer -net $port -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name input$next_buffer
+      puts "eco: $port had no port buffer, now input$next_buffer"
+      incr next_buffer
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $eco_spef
+    read_spef $eco_spef
+    puts [format "eco: %d port buffers put back, setup worst slack %.1f ps, hold %.1f ps" \
+      [llength $restored] [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 
 # Repair the last misses on extracted wires
 # The router's own round is named by the make include. It sizes and

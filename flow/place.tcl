@@ -29,49 +29,6 @@ write_db $layout_dir/5_stitched.odb
 # Sign-off asks for a buffer between each port that switches and the logic.
 buffer_ports -inputs -outputs
 
-# Buffer the inputs that buffer_ports leaves alone
-# It skips an input that case analysis holds, and scan_mode then fed the
-# scan-out gates and the switch's buffer from the port. Route 7 got its
-# buffer from slew repair, which may no longer touch a port net. ctl_clk
-# drives its one switch gate directly, as a clock pin.
-set next_buffer 0
-foreach inst [$block getInsts] {
-  if {[regexp {^input(\d+)$} [$inst getName] -> number] && $number >= $next_buffer} {
-    set next_buffer [expr {$number + 1}]
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
-    continue
-  }
-  set port [$bterm getName]
-  set loads [$net getITerms]
-  if {$port eq "ctl_clk" || [llength $loads] == 0} {
-    continue
-  }
-  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name input$next_buffer
-  puts "place: $port had [llength $loads] loads and no buffer, now input$next_buffer"
-  incr next_buffer
-}
-
-# Keep the port buffers from repair
-# Route 7's setup repair rebuffered n6_tvalid's port net and left two gates
-# on the port itself, which sign-off's electrical check refused. The nets
-# between the ports and their buffers are kept from every later repair.
-set port_nets 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    $net setDoNotTouch 1
-    incr port_nets
-  }
-}
-puts "place: $port_nets port nets kept from repair"
-
 # Repair slew, load and fanout
 estimate_parasitics -placement
 puts "place: repairing the design"
