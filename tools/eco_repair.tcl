@@ -10,11 +10,7 @@ set_joint_inputs 0
 # With every gain taken, a narrow miss also gets its late nets shortened
 # and the clocks of its late registers moved. Sign-off's own extraction
 # read the evt_tready paths of route 3 about 15 ps slower than the
-# router's, so the ECO aims 20 ps above zero. Route 8 stopped at +1.3 ps on
-# n6_tvalid to front_ready[1], where further steps cost more area than the
-# repair's own trade-off allows, and the scan shift pass and sign-off's
-# reading then took it to -6.0 ps. -level spends area on the worst paths
-# once setup is met, asking them for 2% of the period more.
-repair_routed_timing -rounds 4 -more_rounds -all_gains -level -setup_margin 20 -hold_margin 5 \
+# router's, so the ECO aims 20 ps above zero.
+repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 20 -hold_margin 5 \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 puts "eco: after the ECO, setup worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
