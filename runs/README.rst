@@ -8,7 +8,9 @@ slack in ps under the mode's own constraints. Overflow is the number of
 global-route tracks over capacity in the congestion estimate taken at
 placement (place 3 and 4 give only the number of crowded gcells), and for
 the route runs the gcell edges over capacity at global route. Route 2 to
-route 6 give extracted slack at SS after the ECO, and hold at FF (route 5 and 6: the worst in any mode). Route 6's slack is read as sign-off reads it.
+route 7 give extracted slack at SS after the ECO, and hold at FF (route 5
+to 7: the worst in any mode). The slack of route 6 and 7 is read as
+sign-off reads it.
 
 .. list-table::
    :header-rows: 1
@@ -171,15 +173,54 @@ route 6 give extracted slack at SS after the ECO, and hold at FF (route 5 and 6:
      - 0
      - 40,501
      - `route_6`_
+   * - route 7
+     - 97,125 cells
+     - routed, ECO, GDS, SRAM columns lifted two rows, switch sized on simulation
+     - 19.1
+     - 0.0
+     - 50.4
+     - 192.9
+     - 6.5 at FF
+     - 4 edges
+     - 0
+     - 40,297
+     - `route_7`_
+   * - route 8a
+     - 97,125 cells
+     - routed, ECO, port nets kept from repair from placement on
+     - -6.0
+     - -6.0
+     - 85.7
+     - not read
+     - 7.0 at FF (func_a)
+     - 20 edges
+     - 0
+     - 40,330
+     - `route_8`_
+   * - route 8
+     - 97,125 cells
+     - route 7 with the port buffer of n6_tvalid put back by the ECO
+     - 6.5
+     - 0.0
+     - 48.2
+     - 191.6
+     - 6.5 at FF
+     - 4 edges
+     - 0
+     - 40,297
+     - `route_8`_
 
-Sign-off 1 ran on route 2, sign-off 2 on route 3, sign-off 3 on route 4, sign-off 4 on route 5 and sign-off 5 on route 6. Their records are in
-`signoff`_.
+Sign-off 1 ran on route 2, sign-off 2 on route 3, sign-off 3 on route 4,
+sign-off 4 on route 5, sign-off 5 on route 6, sign-off 6 on route 7, and
+sign-off 7 and the release run on route 8. Their records are in `signoff`_.
 
 .. _route_2: route_2.rst
 .. _route_3: route_3.rst
 .. _route_4: route_4.rst
 .. _route_5: route_5.rst
 .. _route_6: route_6.rst
+.. _route_7: route_7.rst
+.. _route_8: route_8.rst
 .. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst

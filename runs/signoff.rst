@@ -40,6 +40,17 @@ parasitics.
      - route 6
      - SIGNOFF PASS: 29 checks passed, 4 not applicable
      - none
+   * - sign-off 6
+     - route 7
+     - SIGNOFF FAIL: 24 checks passed, 1 failed, 4 could not run, 5 not
+       applicable
+     - electrical (``n6_tvalid`` meets logic with no buffer); the timing
+       audit of func_b at SS ran past its 60-minute allowance, so sdc,
+       exceptions, clocks and constrained gave no result
+   * - sign-off 7
+     - route 8
+     - SIGNOFF PASS: 29 checks passed, 5 not applicable
+     - none
 
 Sign-off 5 is the first SIGNOFF PASS. Sign-off 4 was the first whole run with a verdict: SIGNOFF OPEN, with only
 the clock pulse goal open. Sign-off 1 and 2 were stopped after every check but the timing audit had
@@ -50,6 +61,84 @@ in CI) passes sdc, constrained and exceptions, but on the placement only. Every 
 check passed on both: size, structure, design, coverage, bench, grid,
 equivalence, crossings, LVS, rtl, placement, macros, power, gate
 simulation, parasitics, corners, IR drop, routing, DRC and mutants.
+
+Sign-off 7
+==========
+
+On route 8, built by ``make signoff SIGNOFF_OPTIONS=--record`` from a clean
+clone at commit 9521400 with an empty build folder, in 7,284 s: the flow to
+GDS, the views and every project check, which all passed, then the whole
+sign-off with ``-j 10`` in 5,089 s, which wrote ``runs/signoff.csv``. The
+views in ``views/`` had been rebuilt from the same routed database in the
+meantime (commit 1378b59), and the run read them from that commit.
+
+.. code-block:: text
+
+   PASS  rebuilt      20 of 20 items passed, 12 s
+   PASS  electrical   19 of 19 items passed, 1383 s
+   PASS  slack        63 of 63 items passed, 1393 s
+   PASS  ir           2 of 2 items passed, 1703 s
+   PASS  routing      5 of 5 items passed, 4638 s
+   PASS  exceptions   3 of 3 items passed, 5085 s
+   PASS  constrained  26 of 26 items passed, 5086 s
+   PASS  clocks       21 of 21 items passed, 5086 s
+   PASS  sdc          35 of 35 items passed, 5089 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: bench_sustained_permille=994 bench_event_latency_cycles=13 synth_cells=97109 die_area_um2=60971 core_area_um2=58797 cell_area_um2=17927 wire_length_um=1.3251e+06 power_mw=209.39 period_ns=0.74074 setup_slack_ns=0.006524 hold_slack_ns=0.006466 timed_endpoints=1.4808e+05 exceptions=29 excepted_endpoints=9850 max_delays_ns=0.74
+   SIGNOFF PASS duvetyn_spa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   setup/func_a/SS 0.006524 ns (at least 0), n6_tvalid to u_crossbar.front_ready[1]$_DFF_P_/D
+   setup/func_b/SS 0.04819 ns (at least 0), u_bridge.access_address[6]$_DFFE_PP_/QN to u_regs.counter[3][31]$_DFF_P_/D
+   setup/scan_shift/SS 0.19158 ns (at least 0), core_rst_n to u_crossbar.front_ready[1]$_DFF_P_/D
+   hold/func_a/FF 0.006466 ns (at least 0), gen_slice[3].u_slice.u_loss_queue.remaining[0][1]$_DFFE_PP_/QN to gen_slice[3].u_slice.u_loss_queue.remaining[0][2]$_DFFE_PP_/SI
+   hold/scan_shift/FF 0.006466 ns (at least 0), gen_slice[3].u_slice.u_loss_queue.remaining[0][1]$_DFFE_PP_/QN to gen_slice[3].u_slice.u_loss_queue.remaining[0][2]$_DFFE_PP_/SI
+   drop/VDD 2.3607 % (at most 3), 16.5 mV at sram_clock29941 (187.488, 88.29)
+   drop/VSS 2.8331 % (at most 3), 19.8 mV at clkbuf_0_u_clock_mux_core_clk (156.168, 191.7)
+
+Every slack equals the flow's own reading (``make final-timing``) to 0.1
+ps. The equivalence check notes that 64 of 72,853 compare points, in the
+front ends' CRC hash, rest on 20,000 random cycles. The release run on the
+same build is recorded in *duvetyn-spa release 1.0*.
+
+Sign-off 6
+==========
+
+On route 7 at commit 800ff68, built by ``make signoff`` from a clean clone
+with an empty build folder (every project check passed), then
+``signoff run`` with ``-j 10`` and ``--record``, in 4,978 s. The first
+attempt passed ``--release`` and ``--record`` together, which sign-off
+refuses: the record is written in a run of its own and a release compares
+with it.
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 1345 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: n6_tvalid
+   PASS  slack        63 of 63 items passed, 1352 s
+   PASS  ir           2 of 2 items passed, 1403 s
+   PASS  routing      5 of 5 items passed, 4517 s
+   ERROR sdc          0 of 1 items passed, 4964 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func_b/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 4964 s
+   ERROR clocks       0 of 1 items passed, 4964 s
+   ERROR constrained  0 of 1 items passed, 4964 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL duvetyn_spa (not signed off): 24 passed; failed: clocks, electrical, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
+
+   setup/func_a/SS 0.01913 ns (at least 0), gen_slice[0].u_slice.u_way0.u_ram/rd_out[65] to gen_slice[0].u_slice.read_stale_age[0]$_DFF_P_/D
+   hold/func_a/FF 0.006466 ns (at least 0), gen_slice[3].u_slice.u_loss_queue.remaining[0][1]$_DFFE_PP_/QN to gen_slice[3].u_slice.u_loss_queue.remaining[0][2]$_DFFE_PP_/SI
+   drop/VDD 2.3607 % (at most 3), 16.5 mV at sram_clock29941 (187.488, 88.29)
+   drop/VSS 2.833 % (at most 3), 19.8 mV at clkbuf_0_u_clock_mux_core_clk (156.168, 191.7)
+
+Placement's setup repair had rebuffered ``n6_tvalid``'s port net and left
+an AND3 and a NAND2 on the port itself, beside a BUFx2. Route 6 had kept
+every port buffer by chance. The flow now marks the nets between the ports
+and their buffers do-not-touch right after buffering, so that no repair can
+take a port buffer out. The func_b audit at SS started 60 minutes before
+the stop, while the machine also ran probe timing sessions and a switch
+simulation beside the sign-off's ten jobs; the configuration now sets
+``patience = 6``. The routed timing, IR drop, power and every other check
+passed, and the figures match the flow's own reading to 0.1 ps.
 
 Sign-off 5
 ==========
