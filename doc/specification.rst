@@ -608,13 +608,16 @@ cell netlists and models at SS, TT and FF, the switch's own flops and the path's
 the extracted routed design, from the ``clk_a``, ``clk_b`` and ``scan_clk`` pins to the
 tree's root buffer, and runs an A, B, A switch. It leaves out the supply drop, coupling and
 the jitter of the clock at the pins, which are ideal square waves with the slew that the
-pins' driver gives. On run "route 6" it gives the shorter phase as 368.92 ps at SS, 369.69
-ps at TT and 370.29 ps at FF, so the figure is missed at SS and TT. The clock report reads
-the same path from the Liberty tables at 370.24, 370.26 and 370.16 ps, and the clock switch
-test gives 370.30 ps on three seeds in both simulators on the RTL. The switch's cells stand
-as a fixed group under the clock pins, and the layout sizes the join as NOR2x1p5, chosen on
-the Liberty tables. The sign-off bench may not look inside the design, so this figure
-comes from the switch-path simulation, with the clock report beside it.
+pins' driver gives. The switch's cells stand as a fixed group under the clock pins, and
+the layout sizes them on the stage delays that the simulation reads: BUFx6f RVT clock pin
+buffers on ``clk_a`` and ``clk_b``, an ICGx4DC LVT as the ``clk_a`` side gate, a NOR2x1p5
+in the join and a BUFx4f SLVT on ``scan_mode`` at the test mux. On runs "route 7" and "route 8" the
+simulation gives the shorter phase as 370.30 ps at SS, 370.15 ps at TT and 370.23 ps at FF,
+so the figure is met at every corner (run "route 6", sized on the Liberty tables, read
+368.92, 369.69 and 370.29 ps). The clock report reads route 8's path from the Liberty tables
+at 370.20, 370.21 and 370.20 ps, and the clock switch test gives 370.30 ps on three seeds in
+both simulators on the RTL. The sign-off bench may not look inside the design, so this
+figure comes from the switch-path simulation, with the clock report beside it.
 
 In mode A ``ctl_clk`` and ``clk_a`` come from one PLL, and the bridge is timed as a
 synchronous path. In mode B ``ctl_clk`` and ``clk_b`` are asynchronous, and the same
@@ -725,7 +728,8 @@ die to 312.34 x 195.21 um (60,973 um2). The utilization at the start was 63.0% (
 the core as numbers, so that a later synthesis or ECO leaves the outline where it is. The
 utilization at the start then follows the synthesized area, within 3 points of 63%.
 
-The SRAMs stand in eight columns of two, flush with the south edge of the core. Each slice
+The SRAMs stand in eight columns of two, 2.16 um (two rows) above the south edge of the
+core, so that the pins at their lower ends can leave downwards. Each slice
 owns two columns that face each other across a channel, the west column mirrored (MY) so
 that its pins face east and the east column in R0. The pins of all four ways then face the
 slice's channel, which holds its compare, update and write logic. Neighbouring slices'
@@ -733,7 +737,7 @@ columns stand back to back. No macro is rotated, because the pins are on M4 alon
 edge. Each SRAM has a halo of 2 um, and the upper SRAM of a column stands 4.32 um above the
 lower one. Abutted, the router broke M4 spacing between their end pins (run "route 1"), and
 the gap carries horizontal wires across the columns. A column is 2 x 84 + 4.32 = 172.32 um
-tall.
+tall, and its top stands 2.16 + 172.32 = 174.48 um above the core's south edge.
 
 The space beside the SRAM columns is shared 46 to 26 between the west and the east band.
 
@@ -758,7 +762,7 @@ The space beside the SRAM columns is shared 46 to 26 between the west and the ea
      -
 
 The channel of 22 um stays above the 14 um below which the rows get no taps. The strip
-above the SRAM columns is 190.89 - 172.32 = 18.57 um high. It holds the clock switch below
+above the SRAM columns is 190.89 - 174.48 = 16.41 um high. It holds the clock switch below
 the clock pins, the bridge and the registers, and carries horizontal wires on M2 and M4.
 The area left for standard cells is 58,798 - 22,472 = 36,326 um2, and the synthesized
 cells fill 40% of it, which leaves room for scan flops, port buffers, hold cells and the
@@ -769,15 +773,16 @@ Only M6 crosses the SRAMs from west to east (they block M1 to M4, and M5 and M7 
 vertically). Over the columns M6 has 168 / 0.064 = 2,625 tracks, which the crossbar's
 record buses and the slices' event buses share with the M6 straps. The wires that run at
 the foot of the channels also take the margin below the core. Global routing keeps a
-reserve of 15% on M2 to M5 and ends with 10 to 50 gcell edges one or two tracks over
-capacity, at the SRAM columns' pin edges, in the gap, in the margin below the columns and
-in the strip above them. The count follows the placement (17 and 50 on two placements that
-differed in one cell's size). Detailed routing closes them with no violation (runs "route 2"
-to "route 6"). Thinning the cells in front of the pins removed most of them but cost 40 to
-50 ps of setup, because each slice's compare logic sits against the pins that it reads.
+reserve of 15% on M2 to M5. With the columns flush with the south edge it ended with 10 to
+50 gcell edges one or two tracks over capacity, at the SRAM columns' pin edges, in the gap,
+in the margin below the columns and in the strip above them (runs "route 2" to "route 6").
+With the columns lifted by two rows it ends with 4 edges one track over, at the pin edges
+and tops of the middle slices' columns (run "route 7"). Detailed routing closes them with no violation. Thinning the cells in front
+of the pins removed most of them but cost 40 to 50 ps of setup, because each slice's
+compare logic sits against the pins that it reads.
 
 The placed design takes 40,479 um2 (69% of the core) after scan, port buffers and repair.
-The routed design has 118,510 logic cells, 13.5% of them SLVT (run "route 6"). The pins are
+The routed design has 116,844 logic cells, 13.8% of them SLVT (run "route 8"). The pins are
 listed in *duvetyn-spa integration*, section Pins, and the power grid in section Power.
 
 Timing plan
@@ -894,7 +899,7 @@ limit to routing and to the SRAMs, whose clock pins join after the tree is built
 beside the nearest leaf. The clock report measures both figures from the routed database
 in both modes at every corner:
 
-.. list-table:: Clock tree of run "route 6" (ps)
+.. list-table:: Clock tree of run "route 8" (ps)
    :header-rows: 1
 
    * - Corner
@@ -902,17 +907,17 @@ in both modes at every corner:
      - Insertion from clk_b
      - Skew
    * - SS
-     - 331.9
-     - 330.6
-     - 28.7
+     - 366.4
+     - 360.2
+     - 28.2
    * - TT
-     - 251.9
-     - 250.8
-     - 23.0
+     - 280.3
+     - 276.3
+     - 25.9
    * - FF
-     - 209.4
-     - 208.4
-     - 21.5
+     - 235.1
+     - 232.4
+     - 27.7
 
 Scan
 ====
