@@ -53,6 +53,9 @@ global_route -guide_file $layout_dir/8_global.guide -congestion_report_file $con
   -congestion_iterations 100 -allow_congestion -verbose
 
 # Count the overflowing gcell edges and the tracks they lack
+# The report's congestion is the overflow against the capacity that the layer
+# adjustments leave. An entry can show usage at or under its capacity figure
+# and still be a track over, so the count goes by congestion.
 proc read_overflow {report} {
   set edges 0
   set worst 0
@@ -60,13 +63,19 @@ proc read_overflow {report} {
     return [list 0 0]
   }
   set file [open $report]
-  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
-    if {$usage > $capacity} {
+  set text [read $file]
+  close $file
+  set entries [regexp -all -inline {capacity:\d+ usage:\d+ congestion:\d+} $text]
+  if {[llength $entries] != [regexp -all {violation type:} $text]} {
+    error "route: $report has entries without a congestion figure"
+  }
+  foreach entry $entries {
+    regexp {congestion:(\d+)} $entry -> congestion
+    if {$congestion > 0} {
       incr edges
-      set worst [expr {max($worst, $usage - $capacity)}]
+      set worst [expr {max($worst, $congestion)}]
     }
   }
-  close $file
   return [list $edges $worst]
 }
 
