@@ -776,8 +776,9 @@ the foot of the channels also take the margin below the core. Global routing kee
 reserve of 15% on M2 to M5. With the columns flush with the south edge it ended with 10 to
 50 gcell edges one or two tracks over capacity, at the SRAM columns' pin edges, in the gap,
 in the margin below the columns and in the strip above them (runs "route 2" to "route 6").
-With the columns lifted by two rows it ends with 4 edges one track over, at the pin edges
-and tops of the middle slices' columns (run "route 7"). Detailed routing closes them with no violation. Thinning the cells in front
+With the columns lifted by two rows it ends with 6 edges one track over, 4 after the
+repairs, at the pin edges and tops of the middle slices' columns and in the strip above
+them (runs "route 8" and "route 9"). Detailed routing closes them with no violation. Thinning the cells in front
 of the pins removed most of them but cost 40 to 50 ps of setup, because each slice's
 compare logic sits against the pins that it reads.
 

@@ -209,6 +209,47 @@ sign-off reads it.
      - 0
      - 40,297
      - `route_8`_
+   * - route 9a
+     - 97,125 cells
+     - routed, ECO, chains stitched within each section
+     - 0.3
+     - not read
+     - not read
+     - not read
+     - not read
+     - 14 edges
+     - 0
+     - not read
+     - `route_9`_
+   * - route 9b
+     - 97,125 cells
+     - routed, ECO, as 9a with routability-driven placement
+     - -14.9
+     - not read
+     - not read
+     - not read
+     - not read
+     - 33 edges
+     - 0
+     - not read
+     - `route_9`_
+   * - route 9c
+     - 97,125 cells
+     - placement, as 9a with each slice fenced, stopped
+     - -852.5 (placement)
+     - -2,057,788 (placement)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - `route_9`_
+
+Up to route 8 the overflow counts an edge only where the congestion report's
+usage passes its capacity figure. From route 9 on it counts every edge that
+the report gives a congestion of one track or more, as the router does,
+which gives route 8 6 edges at global route rather than 4.
 
 Sign-off 1 ran on route 2, sign-off 2 on route 3, sign-off 3 on route 4,
 sign-off 4 on route 5, sign-off 5 on route 6, sign-off 6 on route 7, and
@@ -221,6 +262,7 @@ sign-off 7 and the release run on route 8. Their records are in `signoff`_.
 .. _route_6: route_6.rst
 .. _route_7: route_7.rst
 .. _route_8: route_8.rst
+.. _route_9: route_9.rst
 .. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst
