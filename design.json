@@ -83,7 +83,8 @@
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=7"
+      "+test=reset_both +seed=7",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

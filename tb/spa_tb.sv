@@ -21,9 +21,9 @@ module spa_tb;
   localparam real DRIVE_DELAY = 0.05;
 
   // runs and limits
-  localparam int RUN_COUNT = 10;
+  localparam int RUN_COUNT = 11;
   localparam string RUN_NAMES [RUN_COUNT] = '{"workload", "latency", "switch", "registers", "parser", "table",
-                                              "backpressure", "reset_core", "reset_ctl", "reset_both"};
+                                              "backpressure", "reset_core", "reset_ctl", "reset_both", "scan"};
   localparam int RING = 16384;
   localparam int MAX_ERRORS = 12;
   localparam int LATENCY_LIMIT = 14;
@@ -142,6 +142,7 @@ module spa_tb;
   int      errors = 0;
 
   // clock and run state
+  bit          inputs_driven = 1'b0;
   logic        core_source = 1'b0;
   logic        switching = 1'b0;
   logic        judging = 1'b0;
@@ -226,6 +227,9 @@ module spa_tb;
   endfunction
 
   function automatic real core_period();
+    if (scan_mode) begin
+      return PERIOD_SCAN;
+    end
     return core_source ? PERIOD_B : period_a;
   endfunction
 
@@ -259,6 +263,11 @@ module spa_tb;
       edges++;
       target = edges * half;
       #(target - $realtime);
+
+      // hold clk_a and ctl_clk low in scan mode
+      if (scan_mode) begin
+        continue;
+      end
       if (edges % 2 == 1) begin
         last_rise_a = $realtime;
         clk_a = 1'b1;
@@ -279,6 +288,11 @@ module spa_tb;
     forever begin
       #(start + edges * PERIOD_B / 2.0 - $realtime);
       edges++;
+
+      // hold clk_b low in scan mode
+      if (scan_mode) begin
+        continue;
+      end
       if (edges % 2 == 1) begin
         last_rise_b = $realtime;
         clk_b = 1'b1;
@@ -297,14 +311,30 @@ module spa_tb;
     end
   end
 
-  // core side of the bench, on the selected source
+  // clock edges as the design sees them
+  task automatic core_clock_edge();
+    if (scan_mode) begin
+      @(posedge scan_clk);
+    end else if (core_source) begin
+      @(posedge clk_b);
+    end else begin
+      @(posedge clk_a);
+    end
+  endtask
+
+  task automatic ctl_clock_edge();
+    if (scan_mode) begin
+      @(posedge scan_clk);
+    end else begin
+      @(posedge ctl_clk);
+    end
+  endtask
+
+  // Start once the main process has driven scan_mode, which picks the clock to wait for.
   initial begin : core_side
+    wait (inputs_driven);
     forever begin
-      if (core_source) begin
-        @(posedge clk_b);
-      end else begin
-        @(posedge clk_a);
-      end
+      core_clock_edge();
       core_edge();
     end
   end
@@ -547,17 +577,11 @@ module spa_tb;
 
   // clock edge helpers
   task automatic core_cycles(input int count);
-    for (int i = 0; i < count; i++) begin
-      if (core_source) begin
-        @(posedge clk_b);
-      end else begin
-        @(posedge clk_a);
-      end
-    end
+    repeat (count) core_clock_edge();
   endtask
 
   task automatic ctl_cycles(input int count);
-    repeat (count) @(posedge ctl_clk);
+    repeat (count) ctl_clock_edge();
   endtask
 
   // wait until every offered record has its event
@@ -655,7 +679,7 @@ module spa_tb;
     axil_wvalid = w_delay == 0;
     axil_bready = hold_left == 0;
     while (!done) begin
-      @(posedge ctl_clk);
+      ctl_clock_edge();
       cycles++;
 
       // sample the handshakes of this edge
@@ -723,7 +747,7 @@ module spa_tb;
     axil_arvalid = 1'b1;
     axil_rready = hold_left == 0;
     while (!done) begin
-      @(posedge ctl_clk);
+      ctl_clock_edge();
       cycles++;
 
       // sample the handshakes of this edge
@@ -918,8 +942,9 @@ module spa_tb;
 
   // register port ready while its domain is in reset
   initial begin : ctl_watch
+    wait (inputs_driven);
     forever begin
-      @(posedge ctl_clk);
+      ctl_clock_edge();
       if (!ctl_rst_n && {axil_awready, axil_wready, axil_arready} !== 3'b000) begin
         fail($sformatf("register port ready %b while ctl_rst_n is asserted", {axil_awready, axil_wready, axil_arready}));
       end
@@ -2503,6 +2528,37 @@ module spa_tb;
     check_counters("reset_both");
   endtask
 
+  // Scan capture with scan_en low: both test muxes pass scan_clk, the functional clocks stay stopped, and the
+  // control registers and the core must work as they do on their own clocks.
+  task automatic run_scan();
+    logic [31:0] pattern;
+
+    // control domain alone
+    note("register port on scan_clk");
+    reg_expect(REG_ID, ID_VALUE, "ID in scan mode");
+    reg_expect(REG_CLK_SEL, 32'h0, "CLK_SEL in scan mode");
+
+    // core registers through the bridge
+    note("core registers on scan_clk");
+    for (int i = 0; i < 3; i++) begin
+      pattern = random_source::word();
+      reg_write(REG_GW_N6_MAC_LO, pattern);
+      reg_expect(REG_GW_N6_MAC_LO, pattern, "GW_N6_MAC_LO in scan mode");
+    end
+    reg_write(REG_GW_N6_MAC_LO, 32'h0);
+    reg_expect(REG_TIMEOUT, {2'b0, TIMEOUT_RESET}, "TIMEOUT in scan mode");
+
+    // records at both taps
+    note("records on scan_clk");
+    new_pool(16);
+    for (int i = 0; i < 120; i++) begin
+      traffic_segment(random_source::range(0, 1));
+    end
+    release_delayed(1'b1);
+    drain(4000, "scan mode records");
+    check_counters("scan");
+  endtask
+
   // watchdog
   initial begin : watchdog
     #(400_000.0);
@@ -2526,8 +2582,8 @@ module spa_tb;
       fail("CRC-32 check value");
     end
 
-    // drive idle inputs
-    scan_mode = 1'b0;
+    // drive idle inputs, with scan_mode set before the first clock edge
+    scan_mode = test_name == "scan";
     scan_en = 1'b0;
     scan_in = 16'h0;
     evt_tready = 1'b1;
@@ -2563,6 +2619,7 @@ module spa_tb;
     end
     reference_model::reset_core();
     count_scan_explained = 0;
+    inputs_driven = 1'b1;
 
     // reset and select the run
     if (test_name != "reset_both") begin
@@ -2638,6 +2695,12 @@ module spa_tb;
   initial begin : reset_both_run
     wait (run_selected == 9);
     run_reset_both();
+    finish_run();
+  end
+
+  initial begin : scan_run
+    wait (run_selected == 10);
+    run_scan();
     finish_run();
   end
 
