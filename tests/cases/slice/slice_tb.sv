@@ -82,6 +82,9 @@ module slice_tb;
   int    last_scan = -10;
   int    last_read = -10;
   int    forwards = 0;
+  logic  stage2_forwarded = 1'b0;
+  int    repeats = 0;
+  int    repeats_forwarded = 0;
   int    set_full_pulses = 0;
   int    latency = 0;
   int    offer_gap = 0;
@@ -351,6 +354,25 @@ module slice_tb;
       if (dut.forward) begin
         forwards++;
       end
+
+      // hold the update's ways to the table
+      // A retransmission of a flagged way leaves its word unwritten, which is safe only while every valid
+      // way that the update reads, forwarded or not, equals the word in the SRAM.
+      if (dut.stage2_access) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (dut.read_entry[way].flags.valid && dut.read_entry[way] !== table_word(way, int'(dut.stage2.set))) begin
+            fail($sformatf("set %0d way %0d reads %h, the table holds %h", dut.stage2.set, way,
+                           dut.read_entry[way], table_word(way, int'(dut.stage2.set))));
+          end
+          if (dut.u_update.retransmit[way] && dut.read_entry[way].flags.retx && !dut.write_enable[way]) begin
+            repeats++;
+            if (stage2_forwarded) begin
+              repeats_forwarded++;
+            end
+          end
+        end
+      end
+      stage2_forwarded = dut.forward;
       if (set_full) begin
         set_full_pulses++;
       end
@@ -616,6 +638,36 @@ module slice_tb;
     expect_outcome(6, DATA_RETRANSMISSION, ACK_NONE, 2'd0);
     if (!table_word(0, 7).flags.retx) begin
       fail("retransmission flag not written");
+    end
+    finish_case();
+
+    // retransmissions of flagged ways, alone and behind a record of the same set
+    start_case("repeated retransmission");
+    for (int way = 0; way < WAYS; way++) begin
+      send_data(1'b0, 24'h00B100 + 24'(way), 8'd9, 1'b0, 32'd7000 + 32'd1000 * 32'(way));
+    end
+    drain();
+    repeats = 0;
+    repeats_forwarded = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < WAYS; i++) begin
+        int way;
+        way = (i + round) % WAYS;
+        send_data(1'b0, 24'h00B100 + 24'(way), 8'd9, 1'b0, 32'd7000 + 32'd1000 * 32'(way));
+      end
+    end
+    drain();
+    for (int i = 0; i < 12; i++) begin
+      expect_outcome(WAYS + i, DATA_RETRANSMISSION, ACK_NONE, 2'((i + i / WAYS) % WAYS));
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      if (!table_word(way, 9).flags.retx || table_word(way, 9).seq_end != 32'd7000 + 32'd1000 * 32'(way)) begin
+        fail($sformatf("way %0d of set 9 holds %h after its retransmissions", way, table_word(way, 9)));
+      end
+    end
+    $display("  %0d retransmissions of flagged ways, %0d of them forwarded", repeats, repeats_forwarded);
+    if (repeats != 2 * WAYS || repeats_forwarded == 0 || repeats_forwarded == repeats) begin
+      fail("flagged ways were not retransmitted both alone and forwarded");
     end
     finish_case();
 
