@@ -12,8 +12,9 @@ are reviewed in the same way.
 
 Each row names the test or run that covers it. The bench runs are those of the sign-off
 testbench (``tb/spa_tb.sv``): workload, latency, switch, registers, parser, table,
-backpressure, reset_core, reset_ctl and reset_both, the last with two seeds. Run "bench 1"
-passed all eleven runs. The unit benches stand under ``tests/cases/slice``, ``tests/cases/front`` and
+backpressure, reset_core, reset_ctl, reset_both with two seeds, and scan, twelve in all.
+Run "bench 1" passed the eleven runs that came before the scan run. The unit benches
+stand under ``tests/cases/slice``, ``tests/cases/front`` and
 ``tests/cases/control`` (``make units``), the clock switch test under
 ``tests/cases/clock_switch``, and the protocol models run with ``make model``. The early
 sign-off run (``make early``) holds the placed design's constraints and taps to the
