@@ -152,9 +152,9 @@ specification*, section Clocks.
 
 In mode A the register bridge is timed inside the block as a synchronous path between
 ``ctl_clk`` and ``clk_a``. Your timer cannot see these paths through the timing model, so
-the alignment of the two pins is a requirement that only you can check. On route 7, whose
-placement and routing route 8 keeps, the paths between the two clocks keep 29.1 ps of setup slack at SS and 39.2 ps of hold slack
-at FF beyond the uncertainty below.
+the alignment of the two pins is a requirement that only you can check. On route 8 the
+paths between the two clocks keep 26.9 ps of setup slack at SS (``ctl_clk`` to
+``u_regs.counter[3][31]``) and 39.2 ps of hold slack at FF beyond the uncertainty below.
 
 ``clk_a`` and ``clk_b`` must both run whenever the clock switch may move, which is during
 a rate switch and during a reset of both domains in mode B. A side of the switch lets go
