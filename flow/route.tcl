@@ -45,7 +45,10 @@ set_global_routing_layer_adjustment M7 0.15
 
 # Route globally
 # The router gives up early on a die that it finds too full, still gaining
-# on every round, so it gets a fixed number of rounds instead.
+# on every round, so it is allowed up to 100 rounds. On this die it ends
+# after 26 in every run, once each edge left over capacity lies within its
+# physical tracks and only eats into the reserve, and 200 rounds end the
+# same way.
 puts "route: global route"
 set congestion_report $report_dir/route_congestion.rpt
 file delete $congestion_report

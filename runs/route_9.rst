@@ -13,11 +13,11 @@ Counting the edges
 The route stage counted an edge as over only where the congestion report's
 usage passed its capacity figure. The report also lists edges whose usage
 equals that figure and whose congestion is still one track, and the router's
-own summary counts those too:
+own summary counts those too: it gave 6 edges on route 8 where the stage
+printed
 
 .. code-block:: text
 
-   [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
    route: global route has 4 gcell edges over capacity, by at most 1 tracks
 
 The stage now counts every entry by its congestion figure. On route 8 that
