@@ -311,7 +311,9 @@ def prepare(deck, subcircuits, swaps):
         f".include {cells}",
         f".include {path_deck}",
         f".temp {deck['temperature']:g}",
-        ".options klu",
+        # Sparse 1.3, since KLU took about four times the Newton iterations on
+        # route 10's switch path and ran some ten times slower.
+        ".options sparse",
         f"vsupply vdd 0 pwl(0 0 {ramp:.0f}p {voltage})",
         clock_source("clk_a", ports["clk_a"]["node"], voltage, start_a, period_a,
                      ports["clk_a"]["rise"], ports["clk_a"]["fall"], deck["thresholds"]),
@@ -519,7 +521,7 @@ def main():
                     with open(bench) as handle:
                         text = handle.read()
                     with open(bench, "w") as handle:
-                        handle.write(text.replace("\n.options klu\n", "\n.options klu method=gear\n", 1))
+                        handle.write(text.replace("\n.options sparse\n", "\n.options sparse method=gear\n", 1))
                     with open(os.path.join(folder, "ngspice.log"), "w") as log:
                         runs[corner] = subprocess.Popen(["ngspice", "-b", "-r", "switch.raw", "switch.sp"], cwd=folder,
                                                         stdout=log, stderr=subprocess.STDOUT)

@@ -359,10 +359,16 @@ foreach {line index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)$} [string
 puts "switch: [dict size $spef_index] names in the map"
 
 # Turn a node of the parasitics into a deck node
-# A node on a net outside the deck is a coupling that goes to ground.
+# A node on a net outside the deck is a coupling that goes to ground, and so
+# is a port outside the deck: route 10 coupled the clock select net to the
+# axil_rdata[25] port, whose node then floated and slowed the simulation
+# about sevenfold.
 proc spef_node {token net_index net_name} {
   set plain [string map {\\ ""} $token]
   if {![string match {\**} $plain]} {
+    if {![dict exists $::port_nets $plain]} {
+      return 0
+    }
     return [node_name "port/$plain"]
   }
   if {![regexp {^\*(\d+)(?::(.+))?$} $plain -> index suffix]} {
