@@ -76,6 +76,13 @@ first in the direction named in the last column.
      - x 31.260 to 47.580
      - 0.960
      - from west to east in that order
+   * - AXI4-Lite outputs
+     - north
+     - M5
+     - 41
+     - x 108.732 to 124.092
+     - 0.384
+     - from west to east in name order, ``axil_arready`` to ``axil_wready``
    * - AXI4-Lite inputs
      - north
      - M5
@@ -91,13 +98,6 @@ first in the direction named in the last column.
      - 1.920
      - from west to east ``core_rst_n``, ``ctl_clk``, ``clk_a``, ``clk_b``, ``scan_clk``,
        ``ctl_rst_n``
-   * - AXI4-Lite outputs
-     - north
-     - M5
-     - 41
-     - x 164.796 to 180.156
-     - 0.384
-     - from west to east in name order, ``axil_arready`` to ``axil_wready``
    * - ``scan_out``
      - north
      - M5

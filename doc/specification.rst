@@ -734,10 +734,11 @@ owns two columns that face each other across a channel, the west column mirrored
 that its pins face east and the east column in R0. The pins of all four ways then face the
 slice's channel, which holds its compare, update and write logic. Neighbouring slices'
 columns stand back to back. No macro is rotated, because the pins are on M4 along one long
-edge. Each SRAM has a halo of 2 um, and the upper SRAM of a column stands 4.32 um above the
+edge. Each SRAM has a halo of 2 um, and the upper SRAM of a column stands 2.16 um above the
 lower one. Abutted, the router broke M4 spacing between their end pins (run "route 1"), and
-the gap carries horizontal wires across the columns. A column is 2 x 84 + 4.32 = 172.32 um
-tall, and its top stands 2.16 + 172.32 = 174.48 um above the core's south edge.
+the gap carries horizontal wires across the columns. A gap of 4.32 um left the strip above
+the columns short of horizontal tracks (run "route 10"). A column is 2 x 84 + 2.16 =
+170.16 um tall, and its top stands 2.16 + 170.16 = 172.32 um above the core's south edge.
 
 The space beside the SRAM columns is shared 46 to 26 between the west and the east band.
 
@@ -762,8 +763,9 @@ The space beside the SRAM columns is shared 46 to 26 between the west and the ea
      -
 
 The channel of 22 um stays above the 14 um below which the rows get no taps. The strip
-above the SRAM columns is 190.89 - 174.48 = 16.41 um high. It holds the clock switch below
-the clock pins, the bridge and the registers, and carries horizontal wires on M2 and M4.
+above the SRAM columns is 190.89 - 172.32 = 18.57 um high. It holds the clock switch below
+the clock pins, the bridge and the registers, and carries horizontal wires on M2, M4 and M6.
+The register port's pins stand west of the clock pins, above the bridge.
 The area left for standard cells is 58,798 - 22,472 = 36,326 um2, and the synthesized
 cells fill 40% of it, which leaves room for scan flops, port buffers, hold cells and the
 wide buses. Placement runs at a density of 0.75, which packs each slice into its own
@@ -776,9 +778,12 @@ the foot of the channels also take the margin below the core. Global routing kee
 reserve of 15% on M2 to M5. With the columns flush with the south edge it ended with 10 to
 50 gcell edges one or two tracks over capacity, at the SRAM columns' pin edges, in the gap,
 in the margin below the columns and in the strip above them (runs "route 2" to "route 6").
-With the columns lifted by two rows it ends with 6 edges one track over, 4 after the
+With the columns lifted by two rows it ended with 6 edges one track over, 4 after the
 repairs, at the pin edges and tops of the middle slices' columns and in the strip above
-them (runs "route 8" and "route 9"). Detailed routing closes them with no violation. Thinning the cells in front
+them (runs "route 8" and "route 9"). With the register port west of the clocks and the
+gap narrowed to 2.16 um it ends with 3 edges one track over, at the pin edges of the
+middle double column near its foot (run "route 10"). Detailed routing closes them with no
+violation. Thinning the cells in front
 of the pins removed most of them but cost 40 to 50 ps of setup, because each slice's
 compare logic sits against the pins that it reads.
 

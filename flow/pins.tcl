@@ -85,7 +85,11 @@ set clock_start [expr {$middle - 2.5 * $clock_step}]
 set clock_end [place_row $names $top_layer north $clock_start $clock_step]
 puts [format "pins: clocks and resets about x %.2f" $middle]
 
-# Place the register port beside them
+# Place the register port west of the clocks, outputs west of the inputs
+# The bridge and the registers sit in the strip's west half. With the
+# outputs east of the clocks, their 41 nets ran along the strip over the
+# middle SRAM columns, where global routing was short of tracks, and the
+# placement's setup was 42 ps worse.
 set axil_step [expr {8 * $top_track}]
 set inputs {}
 foreach port [ports_in_order axil_*] {
@@ -99,8 +103,9 @@ foreach port $inputs {
 }
 set start [expr {$clock_start - $clock_step - $axil_step * [llength $inputs]}]
 place_row $inputs $top_layer north $start $axil_step
-place_row $outputs $top_layer north [expr {$clock_end + $clock_step}] $axil_step
-puts "pins: [llength $inputs] register port inputs west and [llength $outputs] outputs east of the clocks"
+set start [expr {$start - $axil_step * [llength $outputs]}]
+place_row $outputs $top_layer north $start $axil_step
+puts "pins: [llength $outputs] register port outputs and [llength $inputs] inputs west of the clocks"
 
 # Put scan in to the west and scan out to the east
 set scan_step [expr {20 * $top_track}]

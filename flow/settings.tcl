@@ -64,7 +64,10 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set sram_halo 2.0
-set sram_gap 4.32
+# The upper SRAM of a column stands 2.16 um (8 rows) above the lower one. At
+# 4.32 um the strip above the columns was 16.41 um high and short of
+# horizontal tracks over the middle columns (run "route 10").
+set sram_gap 2.16
 # The columns stand 2.16 um (8 rows, 15 M4 tracks) above the core's south
 # edge. Flush south, the nets that pass under the back-to-back columns had
 # only the 2.16 um margin, and 34 gcell edges there were over capacity.
