@@ -245,6 +245,78 @@ sign-off reads it.
      - not run
      - not read
      - `route_9`_
+   * - route 10a
+     - 97,125 cells
+     - routed, register port all west of the clocks
+     - 10.7 (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 5.6 (flow constraints)
+     - 41 edges
+     - 0
+     - not read
+     - `route_10`_
+   * - route 10b
+     - 97,125 cells
+     - routed, rail-to-M5 power vias on the M3 and M4 tracks
+     - 8.7 (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 5.6 (flow constraints)
+     - 8 edges
+     - 0
+     - not read
+     - `route_10`_
+   * - route 10c
+     - 97,125 cells
+     - routed, M5 VDD and VSS straps half a pitch apart
+     - 9.1 (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 6.8 (flow constraints)
+     - 14 edges
+     - 0
+     - not read
+     - `route_10`_
+   * - route 10d
+     - 97,125 cells
+     - routed, 10b and 10c
+     - 14.6 (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 6.0 (flow constraints)
+     - 5 edges
+     - 0
+     - not read
+     - `route_10`_
+   * - route 10e
+     - 97,125 cells
+     - routed, gap between a column's SRAMs 2.16 um
+     - -4.7 (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 5.0 (flow constraints)
+     - 41 edges
+     - 0
+     - not read
+     - `route_10`_
+   * - route 10g
+     - 97,125 cells
+     - routed, route 10 with 10b and 10c
+     - 14.8 (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 5.2 (flow constraints)
+     - 15 edges
+     - 0
+     - not read
+     - `route_10`_
 
 Up to route 8 the overflow counts an edge only where the congestion report's
 usage passes its capacity figure. From route 9 on it counts every edge that
@@ -263,6 +335,7 @@ sign-off 7 and the release run on route 8. Their records are in `signoff`_.
 .. _route_7: route_7.rst
 .. _route_8: route_8.rst
 .. _route_9: route_9.rst
+.. _route_10: route_10.rst
 .. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst
