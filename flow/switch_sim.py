@@ -27,7 +27,8 @@ parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.di
 parser.add_argument("--period-a", type=float, default=740.741)
 parser.add_argument("--period-b", type=float, default=1428.571)
 parser.add_argument("--step", type=float, default=1.0, help="largest time step in ps")
-parser.add_argument("--timeout", type=float, default=2400.0, help="seconds for all corners together")
+# Route 10 took 1,881 s at TT with the other corners beside it.
+parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for all corners together")
 args = parser.parse_args()
 
 PREFIX = "switch sim:"
