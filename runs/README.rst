@@ -8,9 +8,11 @@ slack in ps under the mode's own constraints. Overflow is the number of
 global-route tracks over capacity in the congestion estimate taken at
 placement (place 3 and 4 give only the number of crowded gcells), and for
 the route runs the gcell edges over capacity at global route. Route 2 to
-route 7 give extracted slack at SS after the ECO, and hold at FF (route 5
-to 7: the worst in any mode). The slack of route 6 and 7 is read as
-sign-off reads it.
+route 8 and route 10 give extracted slack at SS after the ECO, and hold at
+FF (from route 5 on: the worst in any mode). The slack of route 6, 7, 8 and
+10 is read as sign-off reads it. Route 10a to 10g, which were not taken,
+give setup and hold under the flow's own constraints after the repair on
+the routed wires.
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +307,18 @@ sign-off reads it.
      - 0
      - not read
      - `route_10`_
+   * - route 10
+     - 97,125 cells
+     - route 8 with the register port west of the clocks and a 2.16 um gap in each column, signed off
+     - 21.3
+     - 0.0
+     - 70.3
+     - 139.9
+     - 6.2 at FF
+     - 3 edges
+     - 0
+     - 40,405
+     - `route_10`_
    * - route 10g
      - 97,125 cells
      - routed, route 10 with 10b and 10c
@@ -325,7 +339,7 @@ which gives route 8 6 edges at global route rather than 4.
 
 Sign-off 1 ran on route 2, sign-off 2 on route 3, sign-off 3 on route 4,
 sign-off 4 on route 5, sign-off 5 on route 6, sign-off 6 on route 7, and
-sign-off 7 and the release run on route 8. Their records are in `signoff`_.
+sign-off 7 and the release run on route 8, and sign-off 8 on route 10. Their records are in `signoff`_.
 
 .. _route_2: route_2.rst
 .. _route_3: route_3.rst

@@ -167,6 +167,78 @@ change of the grid moves the placement, and the edges moved with it. Two
 edges that recur at x 212.6 um and near 164 um on most placements stand
 beside an M5 strap pair.
 
+Route 10's checks
+=================
+
+Built from a clean clone at commit 91af646 by ``make signoff``, route 10
+gave the same placement, tree, routes and timing as the working build, and
+every project check passed. On the flow's reading, which is sign-off's:
+
+.. code-block:: text
+
+   route: global route has 3 gcell edges over capacity, by at most 1 tracks
+   route: after repair, 3 gcell edges over capacity, by at most 1 tracks
+   eco: after the ECO, setup worst slack 21.8 ps, hold 6.2 ps
+   timing: func_a ss setup 21.3 ps, hold 19.6 ps
+   timing: func_b ss setup 70.3 ps, hold 19.6 ps
+   timing: scan_shift ss setup 139.9 ps, hold 19.6 ps
+   timing: func_a ff setup 175.3 ps, hold 6.2 ps
+   clock: func_a ss latency   366.18 ps, limit 380.00 ps, met
+   clock: func_a ss skew       24.29 ps, limit 60.00 ps, met
+   switch sim: ss shortest high 370.385 ps, low 370.321 ps, limit 370 ps, PASS, clock report 370.21 ps
+   switch sim: tt shortest high 370.498 ps, low 370.166 ps, limit 370 ps, PASS, clock report 370.21 ps
+   switch sim: ff shortest high 370.421 ps, low 370.244 ps, limit 370 ps, PASS, clock report 370.20 ps
+   check_cells: pass  SLVT share 13.3% (limit 35%)
+   cell count: change since synthesis                         +19740
+
+.. list-table:: Route 10 against route 8
+   :header-rows: 1
+
+   * - Figure
+     - route 8
+     - route 10
+   * - Edges over at global route / after repair
+     - 6 / 4
+     - 3 / 3
+   * - Setup, func_a / func_b / scan_shift at SS
+     - 6.5 / 48.2 / 191.6 ps
+     - 21.3 / 70.3 / 139.9 ps
+   * - Hold at FF / TT / SS, every mode
+     - 6.5 / 11.5 / 18.4 ps
+     - 6.2 / 12.1 / 19.6 ps
+   * - Insertion from clk_a / clk_b at SS, skew at SS
+     - 366.4 / 360.2 ps, 28.2 ps
+     - 366.2 / 359.8 ps, 24.3 ps
+   * - Shorter switch-output phase, SS / TT / FF
+     - 370.30 / 370.15 / 370.23 ps
+     - 370.32 / 370.17 / 370.24 ps
+   * - Logic cells, added since synthesis, SLVT share
+     - 116,844, +19,719, 13.8%
+     - 116,865, +19,740, 13.3%
+   * - Hand-off models against the block, worst at inputs / outputs
+     - 5.8 / 30.2 ps
+     - 6.6 / 28.1 ps
+
+The worst setup path in ``func_a`` at SS is now an SRAM read, from slice
+1's way-0 SRAM to the slice's age compare, and rests on the SRAM's typical
+view derated by 10%, so it is an estimate. Route 8's worst path, from
+``n6_tvalid`` through its port buffer, is no longer the worst.
+
+The switch-path simulation first ran past its 2,400 s allowance on route
+10: at FF it had reached 3.6 ns of the 20.1 ns run. Two causes were found
+and mended in the simulation's own scripts. The deck writer took a
+coupling from the clock select net to the ``axil_rdata[25]`` port, whose
+wire now runs beside it, as a node of the deck, and the node floated; a
+port outside the deck now goes to ground like any other net outside it.
+With that mended, the KLU solver still took 10 Newton iterations per time
+point against route 8's 2.8, so the decks are now solved with Sparse 1.3,
+which took the first 650 ps of route 10's SS deck from 8,052 iterations
+and 44 s to 2,102 iterations and 12 s. On route 8's decks Sparse
+1.3 gives 370.302, 370.150 and 370.230 ps, against 370.302, 370.150 and
+370.229 ps with KLU (``runs/route_7.rst``). Route 10's corners took 934 to
+1,595 s in the clean-clone build, so the allowance is now an hour. ``make switch-sim-bad`` still refuses the weak test-mux
+output at every corner on route 10.
+
 What remains
 ============
 

@@ -1,16 +1,16 @@
 name,figure,value
 duvetyn_spa,bench_event_latency_cycles,13
 duvetyn_spa,bench_sustained_permille,994
-duvetyn_spa,cell_area_um2,17927.1
+duvetyn_spa,cell_area_um2,17879.6
 duvetyn_spa,core_area_um2,58797.2
 duvetyn_spa,die_area_um2,60971.1
-duvetyn_spa,excepted_endpoints,9850
+duvetyn_spa,excepted_endpoints,9858
 duvetyn_spa,exceptions,29
-duvetyn_spa,hold_slack_ns,0.006466
+duvetyn_spa,hold_slack_ns,0.006205
 duvetyn_spa,max_delays_ns,0.74
 duvetyn_spa,period_ns,0.740741
-duvetyn_spa,power_mw,209.391
-duvetyn_spa,setup_slack_ns,0.006524
+duvetyn_spa,power_mw,208.487
+duvetyn_spa,setup_slack_ns,0.021307
 duvetyn_spa,synth_cells,97109
 duvetyn_spa,timed_endpoints,148080
-duvetyn_spa,wire_length_um,1.32509e+06
+duvetyn_spa,wire_length_um,1.35296e+06
