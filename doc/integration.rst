@@ -11,22 +11,24 @@ switches its rate, and how you time it at the top. The block's function is given
 *duvetyn-spa specification* and its ports, formats and registers in *duvetyn-spa
 interface*.
 
-Each figure names the run that gave it. Runs "route 7" and "route 8" are layouts, and
-route 8 is route 7 with one port buffer put back by the routed ECO. "Sign-off 7" is the
-whole sign-off on route 8. Route 8 is the layout that you receive, in release 1.0.
+Each figure names the run that gave it. Run "route 10" is the layout, with the register
+port west of the clock pins and the SRAMs of a column 2.16 um apart, and "sign-off 8" is
+the whole sign-off on it. Release 1.0 handed over the earlier layout of run "route 8"
+(*duvetyn-spa release 1.0*); route 10 has been signed off but not released, and its pins,
+views and figures below differ from those of release 1.0.
 
 Outline
 =======
 
 The die is 312.34 x 195.21 um, an aspect of 1.600:1, around a core of 308.02 x 190.89 um
 with a margin of 2.16 um on each side. The layout settings give this outline as fixed
-numbers since RTL freeze, so it no longer moves with synthesis (route 8). The block routes
+numbers since RTL freeze, so it no longer moves with synthesis (route 10). The block routes
 signals on M1 to M7 and clocks on M4 to M7. M8 and above are free for the chip.
 
 .. figure:: ../runs/floorplan.png
    :width: 600
 
-   The floorplan of run "route 8". The sixteen SRAMs stand in eight columns 2.16 um above
+   The floorplan of run "route 10". The sixteen SRAMs stand in eight columns 2.16 um above
    the south edge. The standard cells are coloured by unit: N3 front end green, N6 front end
    yellow, crossbar orange, the four slices cyan, composer magenta, registers red, bridge
    pink, timebase teal and clock switch lime (21 cells under the clock pins). Port
@@ -41,7 +43,7 @@ Pins
 
 The signal pins stand on M4 on the west and east edges and on M5 on the north edge. The
 south edge has none. The table gives each group from south to north on the west and east
-edges and from west to east on the north edge (route 8). Buses run least significant bit
+edges and from west to east on the north edge (route 10). Buses run least significant bit
 first in the direction named in the last column.
 
 .. list-table:: Signal pins
@@ -152,9 +154,9 @@ specification*, section Clocks.
 
 In mode A the register bridge is timed inside the block as a synchronous path between
 ``ctl_clk`` and ``clk_a``. Your timer cannot see these paths through the timing model, so
-the alignment of the two pins is a requirement that only you can check. On route 8 the
-paths between the two clocks keep 26.9 ps of setup slack at SS (``ctl_clk`` to
-``u_regs.counter[3][31]``) and 39.2 ps of hold slack at FF beyond the uncertainty below.
+the alignment of the two pins is a requirement that only you can check. On route 10 the
+paths between the two clocks keep 27.5 ps of setup slack at SS (``ctl_clk`` to
+``u_regs.counter[2][31]``) and 39.2 ps of hold slack at FF beyond the uncertainty below.
 
 ``clk_a`` and ``clk_b`` must both run whenever the clock switch may move, which is during
 a rate switch and during a reset of both domains in mode B. A side of the switch lets go
@@ -184,9 +186,9 @@ the skew between pins that the chip delivers must fit in it.
      - 50
      - 8
 
-The block's own tree takes 366.4 ps at SS, 280.3 ps at TT and 235.1 ps at FF from the
-``clk_a`` pin to its latest sink, and 360.2 ps, 276.3 ps and 232.4 ps from ``clk_b``. The
-skew over its sinks is 28.2 ps at SS (route 8). The timing models carry this tree on
+The block's own tree takes 366.2 ps at SS, 277.7 ps at TT and 230.5 ps at FF from the
+``clk_a`` pin to its latest sink, and 359.8 ps, 273.6 ps and 227.7 ps from ``clk_b``. The
+skew over its sinks is 24.3 ps at SS (route 10). The timing models carry this tree on
 their clock pins, so a chip tree can balance the block's pins against its own sinks.
 
 The shortest high or low time at the switch output must be at least 370 ps, which leaves
@@ -201,7 +203,7 @@ block's clock pin in which the port may change. An input must change only within
 window, and an output changes only within its own. An input's window holds at the input
 of the driver that the constraints assume, a ``BUFx4_ASAP7_75t_R`` driving the pin, so the
 pin itself sees the change later by that driver's delay. The windows below are those of
-the integration constraints of run "route 8", tabulated from ``views/`` by
+the integration constraints of run "route 10", tabulated from ``views/`` by
 ``flow/port_windows.py``.
 
 .. include:: port_windows.rst
@@ -383,7 +385,7 @@ Power
 =====
 
 The block has one supply, VDD and VSS. Its supply pins are the M7 straps, 28 of VDD and
-29 of VSS, which run from the south to the north edge (route 8). You connect the chip's
+29 of VSS, which run from the south to the north edge (route 10). You connect the chip's
 grid to them from M8.
 
 .. list-table:: Power grid
@@ -406,18 +408,17 @@ grid to them from M8.
      - 0.544 at 10.8
      - straps that carry the block's supply pins
 
-One copy draws 209.4 mW on the simulated workload at the mode A period (sign-off 7), so
-the four copies draw 838 mW, about 0.30 A per copy at the nominal 0.70 V.
+One copy draws 208.5 mW on the simulated workload at the mode A period (sign-off 8), so
+the four copies draw 834 mW, about 0.30 A per copy at the nominal 0.70 V.
 
 The static IR drop may take 3% of the supply on each rail, from the chip's supply to the
-cells. Fed ideally at its M7 pins, the block drops 2.36% on VDD and 2.83% on VSS (sign-off
-7, read against 0.70 V as 16.5 mV and 19.8 mV). The worst VSS drop lies at the tree's
-root buffer under the clock pins, at the middle of the north edge, and the worst VDD drop
-at an SRAM clock buffer in slice 2. The chip's grid must therefore hold its own drop to
-each copy's M7 pins within 0.64% of the supply on VDD and 0.17% on VSS: 4.5 mV and 1.2 mV
-at 0.70 V, and 4.0 mV and 1.1 mV at the slow corner's 0.63 V, where these shares are
-smallest. The VSS share is small enough that the chip should feed the VSS straps near the
-middle of the north edge directly.
+cells. Fed ideally at its M7 pins, the block drops 2.44% on VDD and 2.27% on VSS (sign-off
+8, read against 0.70 V as 17.1 mV and 15.9 mV). The worst VDD drop lies at a clock tree
+buffer beside slice 2's west column (x 187.6, y 109.9 um), and the worst VSS drop at a
+cell in slice 0's channel (x 93.7, y 34.0 um). The chip's grid must therefore hold its own
+drop to each copy's M7 pins within 0.56% of the supply on VDD and 0.73% on VSS: 3.9 mV and
+5.1 mV at 0.70 V, and 3.5 mV and 4.6 mV at the slow corner's 0.63 V, where these shares
+are smallest. Release 1.0 (route 8) left only 0.17% on VSS.
 
 Modes
 =====
@@ -466,14 +467,14 @@ placement stitches them by location after global placement. The core is cut into
 strips of equal flop count from west to east, and each chain runs south through the west
 half of its strip and back north through the east half, in bands of four rows.
 
-- The sixteen chains hold 1,463 or 1,464 flops each, 23,416 in all (route 8). All run on
+- The sixteen chains hold 1,463 or 1,464 flops each, 23,416 in all (route 10). All run on
   ``scan_clk`` in one domain, so no lockup latches are needed. A full load takes 1,464
   cycles of 4 ns, or 5.9 us.
 - ``scan_out[i]`` is driven by an AND of ``scan_mode`` and the end of chain i, placed next
   to its pin. It is 0 outside scan mode.
 - ``scan_en`` reaches each chain through a buffer of its own at the chain's middle.
 - The synchronizer stages, the reset synchronizers and the flops of the clock switch stay
-  out of the chains, and no chain ends on one of them. They are 26 flops (route 8).
+  out of the chains, and no chain ends on one of them. They are 26 flops (route 10).
 - The SRAMs have no test access of their own.
 
 The tester changes ``scan_mode`` only while every clock is stopped. In scan mode both test
@@ -534,8 +535,8 @@ it. The arcs therefore start at the pins, and the integration constraints hand t
 drivers on for the data inputs only. The timing groups with an ``sdf_cond`` hold the
 early delays and the others the late ones. The clock pins carry the block's tree as
 clock tree paths, and the reset pins get plain setup arcs, which a top without a budget
-on them leaves untimed. The views kept in the repository were written from route 8, and
-sign-off's rebuilt check proves them equal to what ``make views`` builds (sign-off 7).
+on them leaves untimed. The views kept in the repository were written from route 10, and
+sign-off's rebuilt check proves them equal to what ``make views`` builds (sign-off 8).
 
 To time the block at the top, you link the model of the mode and corner that you time,
 one corner per session, and time with propagated clocks. The models hold the block's own
@@ -573,7 +574,7 @@ rests on the SRAM's timing is therefore an estimate.
 
    * - Figure
      - Why it is an estimate
-   * - setup slack of mode A at TT and FF, +106.2 ps and +154.2 ps (sign-off 7)
+   * - setup slack of mode A at TT and FF, +128.3 ps and +175.3 ps (route 10)
      - the worst paths there start at an SRAM read, whose clock to output is the
        typical view's figure derated by 10%
    * - hold at the SRAMs' inputs
@@ -587,21 +588,22 @@ standard cells' views only.
 Known limits
 ============
 
-- The shortest phase at the clock switch output is 370.30 ps at SS, 370.15 ps at TT and
-  370.23 ps at FF in the transistor-level simulation of the routed switch path (routes 7 and 8),
-  against the 370 ps that ``clk_a`` needs, so the switch leaves 0.15 to 0.30 ps to the
+- The shortest phase at the clock switch output is 370.32 ps at SS, 370.17 ps at TT and
+  370.24 ps at FF in the transistor-level simulation of the routed switch path (route 10),
+  against the 370 ps that ``clk_a`` needs, so the switch leaves 0.17 to 0.32 ps to the
   chip's clock. The simulation takes ``clk_a`` and ``clk_b`` at the pins as ideal square
-  waves of exactly 50% duty cycle with the slews that the constraints' driver gives (50.5
-  ps rising and 41.7 ps falling for ``clk_a`` at SS). Any duty-cycle error of your clock at
+  waves of exactly 50% duty cycle with the slews that the constraints' driver gives (50.4
+  ps rising and 41.6 ps falling for ``clk_a`` at SS). Any duty-cycle error of your clock at
   the pin, the unequal rise and fall delays of your last clock driver included, adds to
   the switch's own, as do supply drop and coupling, which the simulation leaves out. The
-  clock report reads the same path from the Liberty tables at 370.20, 370.21 and 370.20
+  clock report reads the same path from the Liberty tables at 370.21, 370.21 and 370.20
   ps. *duvetyn-spa specification*, section Clocks, explains the figure.
-- In ``scan_shift`` hold meets by 18.4 ps at SS and 6.5 ps at FF with the
-  ``BUFx4_ASAP7_75t_R`` driver of the constraints (sign-off 7). On route 6 the
-  register-port inputs missed hold by 10.1 ps at SS when the window held at the pin itself
-  with no driver; route 8 has not been timed that way. Time ``scan_shift`` with your real
-  drivers.
+- In ``scan_shift`` hold meets by 19.6 ps at SS and 6.2 ps at FF with the
+  ``BUFx4_ASAP7_75t_R`` driver of the constraints (route 10). Timed with no driver at the
+  pins, as the views are written, the worst hold in ``scan_shift`` misses by 3.2 ps at TT
+  and 1.2 ps at FF and meets by 1.1 ps at SS (route 10, ``make views``); on route 6 the
+  register-port inputs missed by 10.1 ps at SS that way. Time ``scan_shift`` with your
+  real drivers.
 - Only SLICES = 4 is laid out.
 - The block samples one segment per round trip of each flow and direction. Some
   retransmission cases give a transit or RTT that does not describe one copy of one

@@ -611,11 +611,12 @@ the jitter of the clock at the pins, which are ideal square waves with the slew 
 pins' driver gives. The switch's cells stand as a fixed group under the clock pins, and
 the layout sizes them on the stage delays that the simulation reads: BUFx6f RVT clock pin
 buffers on ``clk_a`` and ``clk_b``, an ICGx4DC LVT as the ``clk_a`` side gate, a NOR2x1p5
-in the join and a BUFx4f SLVT on ``scan_mode`` at the test mux. On runs "route 7" and "route 8" the
-simulation gives the shorter phase as 370.30 ps at SS, 370.15 ps at TT and 370.23 ps at FF,
-so the figure is met at every corner (run "route 6", sized on the Liberty tables, read
-368.92, 369.69 and 370.29 ps). The clock report reads route 8's path from the Liberty tables
-at 370.20, 370.21 and 370.20 ps, and the clock switch test gives 370.30 ps on three seeds in
+in the join and a BUFx4f SLVT on ``scan_mode`` at the test mux. On run "route 10" the
+simulation gives the shorter phase as 370.32 ps at SS, 370.17 ps at TT and 370.24 ps at FF,
+so the figure is met at every corner (runs "route 7" and "route 8" read 370.30, 370.15 and
+370.23 ps, and run "route 6", sized on the Liberty tables, 368.92, 369.69 and 370.29 ps).
+The clock report reads route 10's path from the Liberty tables at 370.21, 370.21 and
+370.20 ps, and the clock switch test gives 370.30 ps on three seeds in
 both simulators on the RTL. The sign-off bench may not look inside the design, so this
 figure comes from the switch-path simulation, with the clock report beside it.
 
@@ -787,8 +788,8 @@ violation. Thinning the cells in front
 of the pins removed most of them but cost 40 to 50 ps of setup, because each slice's
 compare logic sits against the pins that it reads.
 
-The placed design takes 40,479 um2 (69% of the core) after scan, port buffers and repair.
-The routed design has 116,844 logic cells, 13.8% of them SLVT (run "route 8"). The pins are
+The placed design takes 40,076 um2 (68% of the core) after scan, port buffers and repair.
+The routed design has 116,865 logic cells, 13.3% of them SLVT (run "route 10"). The pins are
 listed in *duvetyn-spa integration*, section Pins, and the power grid in section Power.
 
 Timing plan
@@ -905,7 +906,7 @@ limit to routing and to the SRAMs, whose clock pins join after the tree is built
 beside the nearest leaf. The clock report measures both figures from the routed database
 in both modes at every corner:
 
-.. list-table:: Clock tree of run "route 8" (ps)
+.. list-table:: Clock tree of run "route 10" (ps)
    :header-rows: 1
 
    * - Corner
@@ -913,17 +914,17 @@ in both modes at every corner:
      - Insertion from clk_b
      - Skew
    * - SS
-     - 366.4
-     - 360.2
-     - 28.2
+     - 366.2
+     - 359.8
+     - 24.3
    * - TT
-     - 280.3
-     - 276.3
-     - 25.9
+     - 277.7
+     - 273.6
+     - 20.5
    * - FF
-     - 235.1
-     - 232.4
-     - 27.7
+     - 230.5
+     - 227.7
+     - 18.3
 
 Scan
 ====
