@@ -23,10 +23,15 @@ $(LAYOUT_DIR)/10_eco.odb: PNR_THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_routed.odb $(call content_stamp,eco,flow/eco.tcl tools/eco_repair.tcl)
 	$(call PNR_STAGE,10_eco,flow/eco.tcl,ECO_MODE=func_a ECO_INPUT=9_routed ECO_OUTPUT=10_eco ECO_REPAIR=tools/eco_repair.tcl)
 
+# Remove the repair buffers that no scene needs
+$(LAYOUT_DIR)/10_trim.odb: PNR_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/10_trim.odb: $(LAYOUT_DIR)/10_eco.odb $(call content_stamp,trim,flow/trim.tcl tools/trim_trial.tcl $(LAYOUT_COMMON) constraints/func_a.sdc constraints/func_b.sdc constraints/scan_shift.sdc)
+	$(call PNR_STAGE,10_trim,flow/trim.tcl,TRIM_INPUT=10_eco TRIM_OUTPUT=10_trim TRIM_TRIALS=tools/trim_trial.tcl)
+
 # Hold ECO in scan shift, then fill
 $(LAYOUT_DIR)/final.odb: PNR_THREADS = $(ROUTE_THREADS)
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_eco.odb $(call content_stamp,eco_shift,flow/eco.tcl tools/eco_shift_repair.tcl)
-	$(call PNR_STAGE,11_eco_shift,flow/eco.tcl,ECO_MODE=scan_shift ECO_INPUT=10_eco ECO_OUTPUT=final ECO_REPAIR=tools/eco_shift_repair.tcl)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_trim.odb $(call content_stamp,eco_shift,flow/eco.tcl tools/eco_shift_repair.tcl)
+	$(call PNR_STAGE,11_eco_shift,flow/eco.tcl,ECO_MODE=scan_shift ECO_INPUT=10_trim ECO_OUTPUT=final ECO_REPAIR=tools/eco_shift_repair.tcl)
 
 # Extract and time the routed design in OpenROAD, as sign-off does
 # On the same parasitics laypnr's timer read hold in scan_shift up to 3.4 ps
@@ -113,9 +118,10 @@ check-cells-bad: $(LAYOUT_DIR)/final.odb
 	else echo "check_cells: refused the SLVT-only design as it should"; fi
 	@rm -f $(LAYOUT_DIR)/all_slvt.def
 
-.PHONY: gds gds-bad cts route eco extract final-timing check-route check-route-bad check-cells check-cells-bad clock-report clock-report-bad routed-picture
+.PHONY: gds gds-bad cts route trim eco extract final-timing check-route check-route-bad check-cells check-cells-bad clock-report clock-report-bad routed-picture
 cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/9_routed.odb
+trim: $(LAYOUT_DIR)/10_trim.odb
 eco: $(LAYOUT_DIR)/final.odb
 extract: $(LAYOUT_DIR)/final.spef
 final-timing: $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_DIR)/reports/final_$(mode).rpt)
