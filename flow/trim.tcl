@@ -137,6 +137,45 @@ foreach inst [$block getInsts] {
   }
 }
 puts "trim: [llength $candidates] hold buffers"
+
+# Keep the hold buffers between the input ports and the first registers
+# The hand-off views are timed with no driver at the ports. Without the
+# constraints' driving cell those paths read hold up to 10 ps sooner, and
+# on route 11's first trim func_a hold at FF fell from 4.7 to -5.7 ps there.
+# The resets are left out, since their hold paths are false.
+set frontier {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"
+      && [$bterm getName] ni {core_rst_n ctl_rst_n}} {
+    lappend frontier $net
+  }
+}
+set port_cone [dict create]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $port_cone [$inst getName]]} {
+        continue
+      }
+      dict set port_cone [$inst getName] 1
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend next [$pin getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set kept_at_ports [llength [lmap name $candidates {expr {[dict exists $port_cone $name] ? $name : [continue]}}]]
+set candidates [lmap name $candidates {expr {[dict exists $port_cone $name] ? [continue] : $name}}]
+puts "trim: $kept_at_ports hold buffers behind the input ports kept, [llength $candidates] to try"
 if {[llength $candidates] == 0} {
   error "trim: no hold buffers found in $input"
 }
