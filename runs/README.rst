@@ -331,6 +331,138 @@ the routed wires.
      - 0
      - not read
      - `route_10`_
+   * - route 11a
+     - 97,125 cells
+     - detailed routing stopped, columns 2.70 um above the core's edge, SRAM pins off the M4 tracks
+     - 3.4 after repair at global route (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 7.0 (flow constraints)
+     - 30 edges
+     - not run
+     - not read
+     - `route_11`_
+   * - route 11b
+     - 97,125 cells
+     - detailed routing stopped, columns 3.24 um above the core's edge
+     - 5.6 after repair at global route (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 7.7 (flow constraints)
+     - 3 edges
+     - not run
+     - not read
+     - `route_11`_
+   * - route 11c
+     - 97,125 cells
+     - detailed routing stopped, 11a with a 1.62 um gap
+     - -6.9 after repair at global route (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 7.6 (flow constraints)
+     - 10 edges
+     - not run
+     - not read
+     - `route_11`_
+   * - route 11d
+     - 97,125 cells
+     - global route, composer fenced into the east band, stopped
+     - 31.1 (placement, flow constraints)
+     - not read
+     - not read
+     - not read
+     - not run
+     - thousands of edges
+     - not run
+     - not read
+     - `route_11`_
+   * - route 11e
+     - 97,125 cells
+     - placement refused, composer kept off the channels' feet by a region
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - `route_11`_
+   * - route 11f
+     - 97,125 cells
+     - routed, lowest 20 um of each channel at half density in global placement
+     - 11.7 (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 6.2 (flow constraints)
+     - 29 edges
+     - 0
+     - not read
+     - `route_11`_
+   * - route 11g
+     - 97,125 cells
+     - global route, lowest 20 um of slices 1 and 2 at 30% density, stopped
+     - 15.3 after the tree (flow constraints)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 19 edges
+     - not run
+     - not read
+     - `route_11`_
+   * - route 11h
+     - 97,125 cells
+     - routed, nets that cross a column kept on M5 to M7
+     - 2.9 after repair at global route (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 7.1 (flow constraints)
+     - 0 edges
+     - 146,844
+     - not read
+     - `route_11`_
+   * - route 11i
+     - 97,125 cells
+     - global route, nets that cross a column kept on M3 to M7, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 2 edges
+     - not run
+     - not read
+     - `route_11`_
+   * - route 11j
+     - 97,125 cells
+     - routed, columns and gaps on the gcell grid
+     - 10.7 (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 5.5 (flow constraints)
+     - 22 edges
+     - 0
+     - not read
+     - `route_11`_
+   * - route 11k
+     - 97,125 cells
+     - global route, 11j and 11i, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 8 edges
+     - not run
+     - not read
+     - `route_11`_
 
 Up to route 8 the overflow counts an edge only where the congestion report's
 usage passes its capacity figure. From route 9 on it counts every edge that
@@ -350,6 +482,7 @@ sign-off 7 and the release run on route 8, and sign-off 8 on route 10. Their rec
 .. _route_8: route_8.rst
 .. _route_9: route_9.rst
 .. _route_10: route_10.rst
+.. _route_11: route_11.rst
 .. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst
