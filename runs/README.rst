@@ -331,6 +331,18 @@ the routed wires.
      - 0
      - not read
      - `route_10`_
+   * - route 11
+     - 97,125 cells
+     - route 10 with the hold buffers that no mode or corner needs trimmed after the first ECO pass, signed off
+     - 21.3
+     - 0.0
+     - 82.6
+     - 140.0
+     - 6.2 at FF
+     - 3 edges
+     - 0
+     - 40,405
+     - `route_11`_
    * - route 11a
      - 97,125 cells
      - detailed routing stopped, columns 2.70 um above the core's edge, SRAM pins off the M4 tracks
@@ -471,7 +483,7 @@ which gives route 8 6 edges at global route rather than 4.
 
 Sign-off 1 ran on route 2, sign-off 2 on route 3, sign-off 3 on route 4,
 sign-off 4 on route 5, sign-off 5 on route 6, sign-off 6 on route 7, and
-sign-off 7 and the release run on route 8, and sign-off 8 on route 10. Their records are in `signoff`_.
+sign-off 7 and the release run on route 8, sign-off 8 on route 10, and sign-off 9 on route 11. Their records are in `signoff`_.
 
 .. _route_2: route_2.rst
 .. _route_3: route_3.rst

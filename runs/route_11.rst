@@ -228,4 +228,52 @@ signed-off flow does not try them.
 Route 11's checks
 =================
 
-(to be filled)
+Built from a clean clone at commit 16dd4f5 by ``make signoff``, route 11
+gave the same trim, routes and timing as the working build, and every
+project check passed. On the flow's reading, which is sign-off's:
+
+.. code-block:: text
+
+   timing: func_a ss setup 21.3 ps, hold 19.6 ps
+   timing: func_b ss setup 82.6 ps, hold 19.6 ps
+   timing: scan_shift ss setup 140.0 ps, hold 19.6 ps
+   timing: func_a ff setup 175.3 ps, hold 6.2 ps
+   clock: func_a ss latency   366.18 ps, limit 380.00 ps, met
+   clock: func_a ss skew       24.35 ps, limit 60.00 ps, met
+   switch sim: ss shortest high 370.385 ps, low 370.321 ps, limit 370 ps, PASS, clock report 370.21 ps
+   check_cells: pass  SLVT share 13.4% (limit 35%)
+   check_views:    0.0 s  worst difference at output ports 27.19 ps, allowed 35.00 ps
+   cell count: hold repair                                      1819
+   cell count: change since synthesis                         +18793
+
+.. list-table:: Route 11 against route 10
+   :header-rows: 1
+
+   * - Figure
+     - route 10
+     - route 11
+   * - Setup, func_a / func_b / scan_shift at SS
+     - 21.3 / 70.3 / 139.9 ps
+     - 21.3 / 82.6 / 140.0 ps
+   * - Hold at FF / TT / SS, every mode
+     - 6.2 / 12.1 / 19.6 ps
+     - 6.2 / 12.1 / 19.6 ps
+   * - Hold buffers
+     - 2,766
+     - 1,819
+   * - Logic cells, added since synthesis, SLVT share
+     - 116,865, +19,740, 13.3%
+     - 115,918, +18,793, 13.4%
+   * - Shorter switch-output phase, SS / TT / FF
+     - 370.32 / 370.17 / 370.24 ps
+     - 370.32 / 370.17 / 370.24 ps
+   * - Hand-off models against the block, worst at inputs / outputs
+     - 6.6 / 28.1 ps
+     - 6.6 / 27.2 ps
+
+Global routing is route 10's, with 3 edges one track over at global route
+and after the repairs, and the route stage keeps its allowance of two
+tracks.
+
+Sign-off 9, the whole sign-off run on this build, ends SIGNOFF PASS with 29
+checks passed and 5 not applicable (``runs/signoff.rst``).

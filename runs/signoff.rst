@@ -55,6 +55,10 @@ parasitics.
      - route 10
      - SIGNOFF PASS: 29 checks passed, 5 not applicable
      - none
+   * - sign-off 9
+     - route 11
+     - SIGNOFF PASS: 29 checks passed, 5 not applicable
+     - none
 
 Sign-off 5 is the first SIGNOFF PASS. Sign-off 4 was the first whole run with a verdict: SIGNOFF OPEN, with only
 the clock pulse goal open. Sign-off 1 and 2 were stopped after every check but the timing audit had
@@ -65,6 +69,46 @@ in CI) passes sdc, constrained and exceptions, but on the placement only. Every 
 check passed on both: size, structure, design, coverage, bench, grid,
 equivalence, crossings, LVS, rtl, placement, macros, power, gate
 simulation, parasitics, corners, IR drop, routing, DRC and mutants.
+
+Sign-off 9
+==========
+
+On route 11, built by ``make signoff SIGNOFF_OPTIONS=--record
+SIGNOFF_JOBS=10`` from a clean clone at commit 16dd4f5 with an empty build
+folder, in 9,415 s: the flow to GDS, the trim stage, the views and every
+project check, which all passed, then the whole sign-off with ``-j 10`` in
+5,737 s, which wrote ``runs/signoff.csv``. The views in ``views/`` had been
+written from the working build of the same commit's layout, and the
+rebuilt check found all 20 equal. An earlier clean-clone build, whose trim
+left the input paths' hold buffers open, was stopped before its sign-off
+run, because its views missed hold without port drivers
+(``runs/route_11.rst``).
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 95 s
+   PASS  gatesim      24 of 24 items passed, 812 s
+   PASS  mutants      2 of 2 items passed, 1035 s
+   PASS  electrical   19 of 19 items passed, 1418 s
+   PASS  slack        63 of 63 items passed, 1429 s
+   PASS  ir           2 of 2 items passed, 1751 s
+   PASS  routing      5 of 5 items passed, 5223 s
+   PASS  sdc          35 of 35 items passed, 5737 s
+   figures: bench_sustained_permille=994 bench_event_latency_cycles=13 synth_cells=97109 die_area_um2=60971 core_area_um2=58797 cell_area_um2=17806 wire_length_um=1.3521e+06 power_mw=208.36 period_ns=0.74074 setup_slack_ns=0.021349 hold_slack_ns=0.006205
+   SIGNOFF PASS duvetyn_spa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   setup/func_a/SS 0.021349 ns (at least 0), gen_slice[1].u_slice.u_way0.u_ram/rd_out[121] to gen_slice[1].u_slice.read_stale_age[0]$_DFF_P_/D
+   setup/func_b/SS 0.082599 ns (at least 0), u_bridge.access_data[7]$_DFFE_PP_/QN to u_regs.counter[5][31]$_DFF_P_/D
+   setup/scan_shift/SS 0.13998 ns (at least 0), core_rst_n to u_front_n6.u_parser.first_beat[294]$_DFFE_PP_/D
+   hold/func_a/FF 0.006205 ns (at least 0), gen_slice[3].u_slice.u_event_queue.done[0]$_DFFE_PP_/QN to gen_slice[3].u_slice.read_entry[255]$_DFF_P_/SI
+   drop/VDD 2.4427 % (at most 3), 17.1 mV at clkbuf_5_7_0_u_clock_mux_core_clk (187.596, 109.89)
+   drop/VSS 2.2321 % (at most 3), 15.6 mV at gen_slice[0].u_slice._10763_ (93.663, 34.02)
+
+Every slack equals the flow's own reading (``make final-timing``) to 0.1
+ps. Against sign-off 8, the trim took cell area from 17,880 to 17,806 um2
+and power from 208.49 to 208.36 mW. The mutant check caught 29 of 30
+overall and 19 of 20 in control, the same two mutants surviving. Route 11
+has not been released.
 
 Sign-off 8
 ==========
