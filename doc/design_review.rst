@@ -19,10 +19,11 @@ stand under ``tests/cases/slice``, ``tests/cases/front`` and
 ``tests/cases/clock_switch``, and the protocol models run with ``make model``. The early
 sign-off run (``make early``) holds the placed design's constraints and taps to the
 limits, and the layout check (``make check-layout``) holds the placement to the floorplan
-and scan targets. Run "route 10" is the routed design, with its extracted timing
+and scan targets. Run "route 11" is the routed design, with its extracted timing
 (``make final-timing``, read as sign-off reads it), its clock report (``make
 clock-report``) and the transistor-level simulation of its switch path (``make
-switch-sim``), and "sign-off 8" is the whole sign-off run on it. Earlier runs are named
+switch-sim``), and "sign-off 9" is the whole sign-off run on it. Route 11 is run "route
+10" with the hold buffers that no mode or corner needs taken out after the first ECO pass. Earlier runs are named
 where a figure comes from one.
 
 .. list-table:: Review of the plan
@@ -107,9 +108,9 @@ where a figure comes from one.
      - Exactly 2:1, 740.741 ps and 1481.482 ps with rising edges aligned, in the plan, the
        limits and the constraints.
      - Early sign-off run on the placed design. Routed timing of ``func_a`` at SS, TT and
-       FF (run "route 10") and sign-off's slack check (run "sign-off 8"). Sign-off 3 read
+       FF (run "route 11") and sign-off's slack check (run "sign-off 9"). Sign-off 3 read
        ``evt_tready`` to the event counters 10.7 ps short; the composer now registers its
-       sent pulses, and route 10 meets at SS by 21.3 ps.
+       sent pulses, and route 11 meets at SS by 21.3 ps.
    * - R8
      - With ``scan_en`` held at 1 in the shift constraints, the timer passes no edge
        through the ICGs. Gated registers had no clock in the flow and shift hold was never
@@ -121,7 +122,7 @@ where a figure comes from one.
        has since dropped its clock gates, so only the two side gates of the switch remain.
      - Routed timing in ``func_a``, ``func_b`` and ``scan_shift`` at SS, TT and FF, hold
        at FF +6.2 ps in every mode, after a hold ECO under the shift constraints (run
-       "route 10"), and sign-off's slack check (run "sign-off 8").
+       "route 11"), and sign-off's slack check (run "sign-off 9").
    * - R9
      - The clock path from the north pins through the port buffer, switch and test mux to
        sinks 331 um away took about 475 ps at SS in RVT (limit 380), and LVT missed on
@@ -160,7 +161,7 @@ where a figure comes from one.
      - reset_both run (seeds 1 and 7) and the slice unit bench (cases "table clear" from
        a random start and "reset clear"), both with the project's model. Sign-off's
        gate simulation runs the bench on the routed netlist with the same model (runs
-       "sign-off 1" to "sign-off 8").
+       "sign-off 1" to "sign-off 9").
    * - R12
      - With an outer IPv6 header on N3, GTP-U starts at byte 62 or 66 in beat 1. Its walk
        ran after the last beat and was not in the latency budget.
@@ -177,7 +178,7 @@ where a figure comes from one.
        and a line for hold cells in the loop budget.
      - Hold is repaired after the tree with the nets at the SRAM pins held, then at the
        SRAM pins. Routed setup meets in ``func_a`` at SS (+21.3 ps) with hold +6.2 ps at
-       FF (run "route 10").
+       FF (run "route 11").
 
 .. list-table:: Review of the revised design
    :header-rows: 1

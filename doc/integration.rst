@@ -11,11 +11,14 @@ switches its rate, and how you time it at the top. The block's function is given
 *duvetyn-spa specification* and its ports, formats and registers in *duvetyn-spa
 interface*.
 
-Each figure names the run that gave it. Run "route 10" is the layout, with the register
-port west of the clock pins and the SRAMs of a column 2.16 um apart, and "sign-off 8" is
-the whole sign-off on it. Release 1.0 handed over the earlier layout of run "route 8"
-(*duvetyn-spa release 1.0*); route 10 has been signed off but not released, and its pins,
-views and figures below differ from those of release 1.0.
+Each figure names the run that gave it. Run "route 11" is the layout, and "sign-off 9" is
+the whole sign-off on it. Route 11 is run "route 10", with the register port west of the
+clock pins and the SRAMs of a column 2.16 um apart, with 947 hold buffers that no mode
+or corner needs taken out after the first ECO pass. Its floorplan, placement, tree and pins
+are route 10's, so the figures that name route 10 hold for route 11 too. Release 1.0
+handed over the earlier layout of run "route 8" (*duvetyn-spa release 1.0*); route 11 has
+been signed off but not released, and its pins, views and figures below differ from those
+of release 1.0.
 
 Outline
 =======
@@ -203,7 +206,7 @@ block's clock pin in which the port may change. An input must change only within
 window, and an output changes only within its own. An input's window holds at the input
 of the driver that the constraints assume, a ``BUFx4_ASAP7_75t_R`` driving the pin, so the
 pin itself sees the change later by that driver's delay. The windows below are those of
-the integration constraints of run "route 10", tabulated from ``views/`` by
+the integration constraints of run "route 11", tabulated from ``views/`` by
 ``flow/port_windows.py``.
 
 .. include:: port_windows.rst
@@ -408,16 +411,16 @@ grid to them from M8.
      - 0.544 at 10.8
      - straps that carry the block's supply pins
 
-One copy draws 208.5 mW on the simulated workload at the mode A period (sign-off 8), so
-the four copies draw 834 mW, about 0.30 A per copy at the nominal 0.70 V.
+One copy draws 208.4 mW on the simulated workload at the mode A period (sign-off 9), so
+the four copies draw 833 mW, about 0.30 A per copy at the nominal 0.70 V.
 
 The static IR drop may take 3% of the supply on each rail, from the chip's supply to the
-cells. Fed ideally at its M7 pins, the block drops 2.44% on VDD and 2.27% on VSS (sign-off
-8, read against 0.70 V as 17.1 mV and 15.9 mV). The worst VDD drop lies at a clock tree
+cells. Fed ideally at its M7 pins, the block drops 2.44% on VDD and 2.23% on VSS (sign-off
+9, read against 0.70 V as 17.1 mV and 15.6 mV). The worst VDD drop lies at a clock tree
 buffer beside slice 2's west column (x 187.6, y 109.9 um), and the worst VSS drop at a
 cell in slice 0's channel (x 93.7, y 34.0 um). The chip's grid must therefore hold its own
-drop to each copy's M7 pins within 0.56% of the supply on VDD and 0.73% on VSS: 3.9 mV and
-5.1 mV at 0.70 V, and 3.5 mV and 4.6 mV at the slow corner's 0.63 V, where these shares
+drop to each copy's M7 pins within 0.56% of the supply on VDD and 0.77% on VSS: 3.9 mV and
+5.4 mV at 0.70 V, and 3.5 mV and 4.9 mV at the slow corner's 0.63 V, where these shares
 are smallest. Release 1.0 (route 8) left only 0.17% on VSS.
 
 Modes
@@ -535,8 +538,8 @@ it. The arcs therefore start at the pins, and the integration constraints hand t
 drivers on for the data inputs only. The timing groups with an ``sdf_cond`` hold the
 early delays and the others the late ones. The clock pins carry the block's tree as
 clock tree paths, and the reset pins get plain setup arcs, which a top without a budget
-on them leaves untimed. The views kept in the repository were written from route 10, and
-sign-off's rebuilt check proves them equal to what ``make views`` builds (sign-off 8).
+on them leaves untimed. The views kept in the repository were written from route 11, and
+sign-off's rebuilt check proves them equal to what ``make views`` builds (sign-off 9).
 
 To time the block at the top, you link the model of the mode and corner that you time,
 one corner per session, and time with propagated clocks. The models hold the block's own
@@ -599,9 +602,11 @@ Known limits
   clock report reads the same path from the Liberty tables at 370.21, 370.21 and 370.20
   ps. *duvetyn-spa specification*, section Clocks, explains the figure.
 - In ``scan_shift`` hold meets by 19.6 ps at SS and 6.2 ps at FF with the
-  ``BUFx4_ASAP7_75t_R`` driver of the constraints (route 10). Timed with no driver at the
-  pins, as the views are written, the worst hold in ``scan_shift`` misses by 3.2 ps at TT
-  and 1.2 ps at FF and meets by 1.1 ps at SS (route 10, ``make views``); on route 6 the
+  ``BUFx4_ASAP7_75t_R`` driver of the constraints (route 11). Timed with no driver at the
+  pins, as the views are written, the worst hold in ``scan_shift`` misses by 1.9 ps at TT
+  and 0.9 ps at FF and meets by 0.4 ps at SS (route 11, ``make views``), and the
+  functional modes meet by 4.7 ps at FF. The trim stage keeps every hold buffer on the
+  input paths for this reason (*duvetyn-spa specification*, section Floorplan). On route 6 the
   register-port inputs missed by 10.1 ps at SS that way. Time ``scan_shift`` with your
   real drivers.
 - Only SLICES = 4 is laid out.

@@ -783,13 +783,19 @@ With the columns lifted by two rows it ended with 6 edges one track over, 4 afte
 repairs, at the pin edges and tops of the middle slices' columns and in the strip above
 them (runs "route 8" and "route 9"). With the register port west of the clocks and the
 gap narrowed to 2.16 um it ends with 3 edges one track over, at the pin edges of the
-middle double column near its foot (run "route 10"). Detailed routing closes them with no
-violation. Thinning the cells in front
+middle double column near its foot (run "route 10", and "route 11", which shares its
+routes). Detailed routing closes them with no violation. Keeping the nets that cross a
+column on M5 to M7 ended global routing with none, but detailed routing could not then
+close M6 (run "route 11h"). Thinning the cells in front
 of the pins removed most of them but cost 40 to 50 ps of setup, because each slice's
 compare logic sits against the pins that it reads.
 
 The placed design takes 40,076 um2 (68% of the core) after scan, port buffers and repair.
-The routed design has 116,865 logic cells, 13.3% of them SLVT (run "route 10"). The pins are
+The routed design has 115,918 logic cells, 13.4% of them SLVT (run "route 11"), after
+the trim stage has taken out 947 hold buffers that no mode or corner needs. The trim keeps
+the 1,349 hold buffers between the input ports and the first registers, because the
+hand-off views are timed with no driver at the ports, where those paths lose the hold
+that the constraints' driving cell gives them. The pins are
 listed in *duvetyn-spa integration*, section Pins, and the power grid in section Power.
 
 Timing plan
