@@ -288,9 +288,10 @@ open_trial
 # The estimate runs optimistic by a few ps, so large batches take only
 # buffers that clear the aim by 6 ps, and the rest go in small batches. The
 # estimates are read again before each batch, since earlier removals move
-# them. Route 10's trim ended in 453 s, and the limit stops a run that
-# goes on far longer.
-set time_limit 1500
+# them. Route 11's trim took 146 trials. The limit stops a run that goes
+# on far longer, and counts trials rather than seconds, so that a run stops
+# at the same point on any machine.
+set trial_limit 600
 set remaining $candidates
 foreach {clearance batch_size} {6.0 32 2.0 4} {
   while {[llength $remaining] > 0} {
@@ -315,12 +316,12 @@ foreach {clearance batch_size} {6.0 32 2.0 4} {
     set remaining [concat [lmap item [lrange $ranked $batch_size end] {lindex $item 0}] $kept]
     puts [format "trim: %d removed after %d trials, %d left, %d s" \
       [llength $removed] $trials [llength $remaining] [expr {[clock seconds] - $start}]]
-    if {[clock seconds] - $start > $time_limit} {
+    if {$trials >= $trial_limit} {
       break
     }
   }
-  if {[clock seconds] - $start > $time_limit} {
-    puts "trim: stopped at the time limit of $time_limit s with [llength $remaining] hold buffers untried"
+  if {$trials >= $trial_limit} {
+    puts "trim: stopped at the limit of $trial_limit trials with [llength $remaining] hold buffers untried"
     break
   }
 }
