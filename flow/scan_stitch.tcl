@@ -109,4 +109,56 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   puts [format "scan stitch: chain %2d has %d flops, ends at %s" $chain [llength $order] [$end getName]]
 }
+# Remove the buffers, inverters and tie cells left with no load
+# Timing-driven global placement buffers the scan enable net before the
+# chains take their loads onto branches of their own, and synthesis drives
+# each scan out port from a tie cell through a buffer. Once the chains are
+# stitched those trees and buffers drive nothing: route 10's placement kept
+# 1,409 such cells, and 626 of them were still in its routed design, wired.
+# Any other cell left with no load stops the stage.
+set swept 0
+set swept_any 1
+while {$swept_any} {
+  set swept_any 0
+  foreach inst [$block getInsts] {
+    set outputs 0
+    set nets {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend nets $net
+      if {[llength [$net getBTerms]] > 0} {
+        set loaded 1
+      }
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+          set loaded 1
+        }
+      }
+    }
+    if {$outputs == 0 || $loaded} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|TIE)} $master] || [$inst isDoNotTouch]} {
+      error "scan stitch: [$inst getName] ($master) drives nothing"
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr swept
+    set swept_any 1
+  }
+}
+puts "scan stitch: $swept buffers, inverters and tie cells with no load removed"
 puts "scan stitch: done"
