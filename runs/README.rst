@@ -8,11 +8,11 @@ slack in ps under the mode's own constraints. Overflow is the number of
 global-route tracks over capacity in the congestion estimate taken at
 placement (place 3 and 4 give only the number of crowded gcells), and for
 the route runs the gcell edges over capacity at global route. Route 2 to
-route 8 and route 10 give extracted slack at SS after the ECO, and hold at
-FF (from route 5 on: the worst in any mode). The slack of route 6, 7, 8 and
-10 is read as sign-off reads it. Route 10a to 10g, which were not taken,
-give setup and hold under the flow's own constraints after the repair on
-the routed wires.
+route 8 and route 10 to route 12 give extracted slack at SS after the ECO,
+and hold at FF (from route 5 on: the worst in any mode). The slack of route
+6, 7, 8 and 10 to 12 is read as sign-off reads it. Route 10a to 10g and
+route 12a and 12b, which were not taken, give setup and hold under the
+flow's own constraints after the repair on the routed wires.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +475,42 @@ the routed wires.
      - not run
      - not read
      - `route_11`_
+   * - route 12a
+     - 97,125 cells
+     - routed, every M6 strap 5.4 um higher, none under the columns or in the gap
+     - 20.3 after routed repair (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 5.2 (flow constraints)
+     - 9 edges
+     - 0
+     - 40,350
+     - `route_12`_
+   * - route 12b
+     - 97,125 cells
+     - routed, M6 straps of 12a over the SRAMs, the strip's two as before
+     - 12.1 after routed repair (flow constraints)
+     - not read
+     - not read
+     - not read
+     - 5.9 (flow constraints)
+     - 7 edges
+     - 0
+     - 40,336
+     - `route_12`_
+   * - route 12
+     - 97,125 cells
+     - route 11 with the stitch's 1,409 unloaded cells removed and the scan-shift hold ECO aimed at 10 ps, signed off
+     - 19.1
+     - 0.0
+     - 78.9
+     - 122.8
+     - 6.7 at FF
+     - 9 edges
+     - 0
+     - 40,337
+     - `route_12`_
 
 Up to route 8 the overflow counts an edge only where the congestion report's
 usage passes its capacity figure. From route 9 on it counts every edge that
@@ -483,7 +519,8 @@ which gives route 8 6 edges at global route rather than 4.
 
 Sign-off 1 ran on route 2, sign-off 2 on route 3, sign-off 3 on route 4,
 sign-off 4 on route 5, sign-off 5 on route 6, sign-off 6 on route 7, and
-sign-off 7 and the release run on route 8, sign-off 8 on route 10, and sign-off 9 on route 11. Their records are in `signoff`_.
+sign-off 7 and the release run on route 8, sign-off 8 on route 10, sign-off 9 on route 11, and
+sign-off 10 on route 12. Their records are in `signoff`_.
 
 .. _route_2: route_2.rst
 .. _route_3: route_3.rst
@@ -495,6 +532,7 @@ sign-off 7 and the release run on route 8, sign-off 8 on route 10, and sign-off 
 .. _route_9: route_9.rst
 .. _route_10: route_10.rst
 .. _route_11: route_11.rst
+.. _route_12: route_12.rst
 .. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst

@@ -59,6 +59,10 @@ parasitics.
      - route 11
      - SIGNOFF PASS: 29 checks passed, 5 not applicable
      - none
+   * - sign-off 10
+     - route 12
+     - SIGNOFF PASS: 29 checks passed, 5 not applicable
+     - none
 
 Sign-off 5 is the first SIGNOFF PASS. Sign-off 4 was the first whole run with a verdict: SIGNOFF OPEN, with only
 the clock pulse goal open. Sign-off 1 and 2 were stopped after every check but the timing audit had
@@ -69,6 +73,47 @@ in CI) passes sdc, constrained and exceptions, but on the placement only. Every 
 check passed on both: size, structure, design, coverage, bench, grid,
 equivalence, crossings, LVS, rtl, placement, macros, power, gate
 simulation, parasitics, corners, IR drop, routing, DRC and mutants.
+
+Sign-off 10
+===========
+
+On route 12, built by ``make signoff SIGNOFF_OPTIONS=--record
+SIGNOFF_JOBS=10`` from a clean clone at commit 93f06db with an empty build
+folder, in 7,199 s: the flow to GDS, the trim stage, the views and every
+project check, which all passed, then the whole sign-off with ``-j 10`` in
+4,191 s, which wrote ``runs/signoff.csv``. The views in ``views/`` had been
+written from the working build of the same commit's layout, and the
+rebuilt check found all 20 equal. An earlier clean-clone build at commit
+bc63421 was stopped in its switch-path simulation, because its routed
+timing read hold in ``scan_shift`` at FF at 3.3 ps, under the ECO's 5 ps
+(``runs/route_12.rst``).
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 85 s
+   PASS  gatesim      24 of 24 items passed, 680 s
+   PASS  mutants      2 of 2 items passed, 897 s
+   PASS  electrical   19 of 19 items passed, 1111 s
+   PASS  slack        63 of 63 items passed, 1117 s
+   PASS  ir           2 of 2 items passed, 1420 s
+   PASS  routing      5 of 5 items passed, 3788 s
+   PASS  sdc          35 of 35 items passed, 4191 s
+   figures: bench_sustained_permille=994 bench_event_latency_cycles=13 synth_cells=97109 die_area_um2=60971 core_area_um2=58797 cell_area_um2=17826 wire_length_um=1.3651e+06 power_mw=208.1 period_ns=0.74074 setup_slack_ns=0.019107 hold_slack_ns=0.006732
+   SIGNOFF PASS duvetyn_spa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   setup/func_a/SS 0.019107 ns (at least 0), gen_slice[2].u_slice.u_way0.u_ram/rd_out[121] to gen_slice[2].u_slice.read_stale_age[0]$_DFF_P_/D
+   setup/func_b/SS 0.078898 ns (at least 0), u_bridge.access_address[9]$_DFFE_PP_/QN to u_regs.counter[5][31]$_DFF_P_/D
+   setup/scan_shift/SS 0.12276 ns (at least 0), core_rst_n to u_front_n6.u_parser.first_beat[417]$_DFFE_PP_/D
+   hold/func_a/FF 0.009611 ns (at least 0), u_front_n3.u_parser.payload_length[0]$_DFF_P_/QN to u_front_n3.u_parser.field_sequence[23]$_DFF_P_/SI
+   hold/scan_shift/FF 0.006732 ns (at least 0), u_bridge.core_response_data[4]$_DFFE_PP_/QN to u_bridge.access_data[2]$_DFFE_PP_/SI
+   drop/VDD 2.4284 % (at most 3), 17 mV at rebuffer1927 (187.137, 4.59)
+   drop/VSS 2.2576 % (at most 3), 15.8 mV at clkbuf_4_8_0_u_clock_mux_core_clk (259.632, 58.86)
+
+Every slack equals the flow's own reading (``make final-timing``) to 0.1
+ps. Against sign-off 9, cell area went from 17,806 to 17,826 um2, wire from
+1.352 to 1.365 m and power from 208.36 to 208.10 mW. The mutant check
+caught 29 of 30 overall and 19 of 20 in control, the same two mutants
+surviving. Route 12 has not been released.
 
 Sign-off 9
 ==========
