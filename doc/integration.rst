@@ -11,14 +11,16 @@ switches its rate, and how you time it at the top. The block's function is given
 *duvetyn-spa specification* and its ports, formats and registers in *duvetyn-spa
 interface*.
 
-Each figure names the run that gave it. Run "route 11" is the layout, and "sign-off 9" is
-the whole sign-off on it. Route 11 is run "route 10", with the register port west of the
-clock pins and the SRAMs of a column 2.16 um apart, with 947 hold buffers that no mode
-or corner needs taken out after the first ECO pass. Its floorplan, placement, tree and pins
-are route 10's, so the figures that name route 10 hold for route 11 too. Release 1.0
-handed over the earlier layout of run "route 8" (*duvetyn-spa release 1.0*); route 11 has
-been signed off but not released, and its pins, views and figures below differ from those
-of release 1.0.
+Each figure names the run that gave it. Run "route 12" is the layout, and "sign-off 10"
+is the whole sign-off on it. Route 12 keeps the floorplan, pins and power grid of run
+"route 10", which put the register port west of the clock pins and the SRAMs of a column
+2.16 um apart, so the figures of the outline, pins, grid and chains that name route 10
+hold for route 12 too. Its placement, tree and routes are its own: the scan stitch now
+removes the cells that drive nothing, the hold buffers that no mode or corner needs are
+taken out after the first ECO pass, and the scan-shift hold ECO keeps 5 ps on sign-off's
+reading. Release 1.0 handed over the earlier layout of run "route 8" (*duvetyn-spa
+release 1.0*); route 12 has been signed off but not released, and its pins, views and
+figures below differ from those of release 1.0.
 
 Outline
 =======
@@ -31,7 +33,7 @@ signals on M1 to M7 and clocks on M4 to M7. M8 and above are free for the chip.
 .. figure:: ../runs/floorplan.png
    :width: 600
 
-   The floorplan of run "route 10". The sixteen SRAMs stand in eight columns 2.16 um above
+   The floorplan of run "route 12". The sixteen SRAMs stand in eight columns 2.16 um above
    the south edge. The standard cells are coloured by unit: N3 front end green, N6 front end
    yellow, crossbar orange, the four slices cyan, composer magenta, registers red, bridge
    pink, timebase teal and clock switch lime (21 cells under the clock pins). Port
@@ -157,9 +159,10 @@ specification*, section Clocks.
 
 In mode A the register bridge is timed inside the block as a synchronous path between
 ``ctl_clk`` and ``clk_a``. Your timer cannot see these paths through the timing model, so
-the alignment of the two pins is a requirement that only you can check. On route 10 the
-paths between the two clocks keep 27.5 ps of setup slack at SS (``ctl_clk`` to
-``u_regs.counter[2][31]``) and 39.2 ps of hold slack at FF beyond the uncertainty below.
+the alignment of the two pins is a requirement that only you can check. On route 12 the
+paths between the two clocks keep 51.0 ps of setup slack at SS (``ctl_clk`` to
+``u_regs.counter[5][31]``) and 11.8 ps of hold slack at FF (``ctl_clk`` to a scan input
+in the bridge) beyond the uncertainty below.
 
 ``clk_a`` and ``clk_b`` must both run whenever the clock switch may move, which is during
 a rate switch and during a reset of both domains in mode B. A side of the switch lets go
@@ -189,9 +192,9 @@ the skew between pins that the chip delivers must fit in it.
      - 50
      - 8
 
-The block's own tree takes 366.2 ps at SS, 277.7 ps at TT and 230.5 ps at FF from the
-``clk_a`` pin to its latest sink, and 359.8 ps, 273.6 ps and 227.7 ps from ``clk_b``. The
-skew over its sinks is 24.3 ps at SS (route 10). The timing models carry this tree on
+The block's own tree takes 359.6 ps at SS, 270.0 ps at TT and 222.0 ps at FF from the
+``clk_a`` pin to its latest sink, and 353.0 ps, 265.7 ps and 219.1 ps from ``clk_b``. The
+skew over its sinks is 27.5 ps at SS (route 12). The timing models carry this tree on
 their clock pins, so a chip tree can balance the block's pins against its own sinks.
 
 The shortest high or low time at the switch output must be at least 370 ps, which leaves
@@ -206,7 +209,7 @@ block's clock pin in which the port may change. An input must change only within
 window, and an output changes only within its own. An input's window holds at the input
 of the driver that the constraints assume, a ``BUFx4_ASAP7_75t_R`` driving the pin, so the
 pin itself sees the change later by that driver's delay. The windows below are those of
-the integration constraints of run "route 11", tabulated from ``views/`` by
+the integration constraints of run "route 12", tabulated from ``views/`` by
 ``flow/port_windows.py``.
 
 .. include:: port_windows.rst
@@ -411,17 +414,17 @@ grid to them from M8.
      - 0.544 at 10.8
      - straps that carry the block's supply pins
 
-One copy draws 208.4 mW on the simulated workload at the mode A period (sign-off 9), so
-the four copies draw 833 mW, about 0.30 A per copy at the nominal 0.70 V.
+One copy draws 208.1 mW on the simulated workload at the mode A period (sign-off 10), so
+the four copies draw 832 mW, about 0.30 A per copy at the nominal 0.70 V.
 
 The static IR drop may take 3% of the supply on each rail, from the chip's supply to the
-cells. Fed ideally at its M7 pins, the block drops 2.44% on VDD and 2.23% on VSS (sign-off
-9, read against 0.70 V as 17.1 mV and 15.6 mV). The worst VDD drop lies at a clock tree
-buffer beside slice 2's west column (x 187.6, y 109.9 um), and the worst VSS drop at a
-cell in slice 0's channel (x 93.7, y 34.0 um). The chip's grid must therefore hold its own
-drop to each copy's M7 pins within 0.56% of the supply on VDD and 0.77% on VSS: 3.9 mV and
-5.4 mV at 0.70 V, and 3.5 mV and 4.9 mV at the slow corner's 0.63 V, where these shares
-are smallest. Release 1.0 (route 8) left only 0.17% on VSS.
+cells. Fed ideally at its M7 pins, the block drops 2.43% on VDD and 2.26% on VSS (sign-off
+10, read against 0.70 V as 17.0 mV and 15.8 mV). The worst VDD drop lies at a repair
+buffer at the foot of slice 2's west column (x 187.1, y 4.6 um), and the worst VSS drop at
+a clock tree buffer in slice 3's channel (x 259.6, y 58.9 um). The chip's grid must
+therefore hold its own drop to each copy's M7 pins within 0.57% of the supply on VDD and
+0.74% on VSS: 4.0 mV and 5.2 mV at 0.70 V, and 3.6 mV and 4.7 mV at the slow corner's
+0.63 V, where these shares are smallest. Release 1.0 (route 8) left only 0.17% on VSS.
 
 Modes
 =====
@@ -538,8 +541,8 @@ it. The arcs therefore start at the pins, and the integration constraints hand t
 drivers on for the data inputs only. The timing groups with an ``sdf_cond`` hold the
 early delays and the others the late ones. The clock pins carry the block's tree as
 clock tree paths, and the reset pins get plain setup arcs, which a top without a budget
-on them leaves untimed. The views kept in the repository were written from route 11, and
-sign-off's rebuilt check proves them equal to what ``make views`` builds (sign-off 9).
+on them leaves untimed. The views kept in the repository were written from route 12, and
+sign-off's rebuilt check proves them equal to what ``make views`` builds (sign-off 10).
 
 To time the block at the top, you link the model of the mode and corner that you time,
 one corner per session, and time with propagated clocks. The models hold the block's own
@@ -577,7 +580,7 @@ rests on the SRAM's timing is therefore an estimate.
 
    * - Figure
      - Why it is an estimate
-   * - setup slack of mode A at TT and FF, +128.3 ps and +175.3 ps (route 10)
+   * - setup slack of mode A at TT and FF, +126.4 ps and +175.6 ps (route 12)
      - the worst paths there start at an SRAM read, whose clock to output is the
        typical view's figure derated by 10%
    * - hold at the SRAMs' inputs
@@ -591,9 +594,9 @@ standard cells' views only.
 Known limits
 ============
 
-- The shortest phase at the clock switch output is 370.32 ps at SS, 370.17 ps at TT and
-  370.24 ps at FF in the transistor-level simulation of the routed switch path (route 10),
-  against the 370 ps that ``clk_a`` needs, so the switch leaves 0.17 to 0.32 ps to the
+- The shortest phase at the clock switch output is 370.33 ps at SS, 370.16 ps at TT and
+  370.24 ps at FF in the transistor-level simulation of the routed switch path (route 12),
+  against the 370 ps that ``clk_a`` needs, so the switch leaves 0.16 to 0.33 ps to the
   chip's clock. The simulation takes ``clk_a`` and ``clk_b`` at the pins as ideal square
   waves of exactly 50% duty cycle with the slews that the constraints' driver gives (50.4
   ps rising and 41.6 ps falling for ``clk_a`` at SS). Any duty-cycle error of your clock at
@@ -601,14 +604,14 @@ Known limits
   the switch's own, as do supply drop and coupling, which the simulation leaves out. The
   clock report reads the same path from the Liberty tables at 370.21, 370.21 and 370.20
   ps. *duvetyn-spa specification*, section Clocks, explains the figure.
-- In ``scan_shift`` hold meets by 19.6 ps at SS and 6.2 ps at FF with the
-  ``BUFx4_ASAP7_75t_R`` driver of the constraints (route 11). Timed with no driver at the
-  pins, as the views are written, the worst hold in ``scan_shift`` misses by 1.9 ps at TT
-  and 0.9 ps at FF and meets by 0.4 ps at SS (route 11, ``make views``), and the
-  functional modes meet by 4.7 ps at FF. The trim stage keeps every hold buffer on the
-  input paths for this reason (*duvetyn-spa specification*, section Floorplan). On route 6 the
-  register-port inputs missed by 10.1 ps at SS that way. Time ``scan_shift`` with your
-  real drivers.
+- In ``scan_shift`` hold meets by 23.5 ps at SS and 6.7 ps at FF with the
+  ``BUFx4_ASAP7_75t_R`` driver of the constraints (route 12). Timed with no driver at the
+  pins, as the views are written, the worst hold in ``scan_shift`` meets by only 2.1 ps at
+  FF, 6.0 ps at TT and 17.0 ps at SS (route 12, ``make views``), and the functional modes
+  meet by 9.6 ps at FF. Route 11 missed by up to 1.9 ps there, and the margin follows the
+  placement. The trim stage keeps every hold buffer on the input paths for this reason
+  (*duvetyn-spa specification*, section Floorplan). On route 6 the register-port inputs
+  missed by 10.1 ps at SS that way. Time ``scan_shift`` with your real drivers.
 - Only SLICES = 4 is laid out.
 - The block samples one segment per round trip of each flow and direction. Some
   retransmission cases give a transit or RTT that does not describe one copy of one

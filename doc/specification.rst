@@ -611,11 +611,12 @@ the jitter of the clock at the pins, which are ideal square waves with the slew 
 pins' driver gives. The switch's cells stand as a fixed group under the clock pins, and
 the layout sizes them on the stage delays that the simulation reads: BUFx6f RVT clock pin
 buffers on ``clk_a`` and ``clk_b``, an ICGx4DC LVT as the ``clk_a`` side gate, a NOR2x1p5
-in the join and a BUFx4f SLVT on ``scan_mode`` at the test mux. On run "route 10" the
-simulation gives the shorter phase as 370.32 ps at SS, 370.17 ps at TT and 370.24 ps at FF,
-so the figure is met at every corner (runs "route 7" and "route 8" read 370.30, 370.15 and
-370.23 ps, and run "route 6", sized on the Liberty tables, 368.92, 369.69 and 370.29 ps).
-The clock report reads route 10's path from the Liberty tables at 370.21, 370.21 and
+in the join and a BUFx4f SLVT on ``scan_mode`` at the test mux. On run "route 12" the
+simulation gives the shorter phase as 370.33 ps at SS, 370.16 ps at TT and 370.24 ps at FF,
+so the figure is met at every corner (runs "route 10" and "route 11" read 370.32, 370.17
+and 370.24 ps, runs "route 7" and "route 8" 370.30, 370.15 and 370.23 ps, and run "route
+6", sized on the Liberty tables, 368.92, 369.69 and 370.29 ps).
+The clock report reads route 12's path from the Liberty tables at 370.21, 370.21 and
 370.20 ps, and the clock switch test gives 370.30 ps on three seeds in
 both simulators on the RTL. The sign-off bench may not look inside the design, so this
 figure comes from the switch-path simulation, with the clock report beside it.
@@ -782,18 +783,21 @@ in the margin below the columns and in the strip above them (runs "route 2" to "
 With the columns lifted by two rows it ended with 6 edges one track over, 4 after the
 repairs, at the pin edges and tops of the middle slices' columns and in the strip above
 them (runs "route 8" and "route 9"). With the register port west of the clocks and the
-gap narrowed to 2.16 um it ends with 3 edges one track over, at the pin edges of the
-middle double column near its foot (run "route 10", and "route 11", which shares its
-routes). Detailed routing closes them with no violation. Keeping the nets that cross a
+gap narrowed to 2.16 um it ended with 3 edges one track over, at the pin edges of the
+middle double column near its foot (runs "route 10" and "route 11"), and on route 12's
+placement with 9, there and in the strip beside the clock root (run "route 12").
+Detailed routing closes them with no violation. Keeping the nets that cross a
 column on M5 to M7 ended global routing with none, but detailed routing could not then
 close M6 (run "route 11h"). Thinning the cells in front
 of the pins removed most of them but cost 40 to 50 ps of setup, because each slice's
 compare logic sits against the pins that it reads.
 
-The placed design takes 40,076 um2 (68% of the core) after scan, port buffers and repair.
-The routed design has 115,918 logic cells, 13.4% of them SLVT (run "route 11"), after
-the trim stage has taken out 947 hold buffers that no mode or corner needs. The trim keeps
-the 1,349 hold buffers between the input ports and the first registers, because the
+The placed design takes 40,060 um2 (68% of the core) after scan, port buffers and repair.
+The scan stitch removes the 1,409 buffers, inverters and tie cells that drive nothing once
+the chains take their own scan enable branches and scan out drivers. The routed design
+has 115,707 logic cells, 13.9% of them SLVT (run "route 12"), after the trim stage has
+taken out 989 hold buffers that no mode or corner needs. The trim keeps the 1,445 hold
+buffers between the input ports and the first registers, because the
 hand-off views are timed with no driver at the ports, where those paths lose the hold
 that the constraints' driving cell gives them. The pins are
 listed in *duvetyn-spa integration*, section Pins, and the power grid in section Power.
@@ -912,7 +916,7 @@ limit to routing and to the SRAMs, whose clock pins join after the tree is built
 beside the nearest leaf. The clock report measures both figures from the routed database
 in both modes at every corner:
 
-.. list-table:: Clock tree of run "route 10" (ps)
+.. list-table:: Clock tree of run "route 12" (ps)
    :header-rows: 1
 
    * - Corner
@@ -920,17 +924,17 @@ in both modes at every corner:
      - Insertion from clk_b
      - Skew
    * - SS
-     - 366.2
-     - 359.8
-     - 24.3
+     - 359.6
+     - 353.0
+     - 27.5
    * - TT
-     - 277.7
-     - 273.6
-     - 20.5
+     - 270.0
+     - 265.7
+     - 22.5
    * - FF
-     - 230.5
-     - 227.7
-     - 18.3
+     - 222.0
+     - 219.1
+     - 21.6
 
 Scan
 ====
