@@ -219,7 +219,12 @@ placement tried. The route stage keeps its allowance of two tracks, and
 detailed routing closes the edges with no violation. The repair on the
 routed wires reroutes globally once more before its own detailed route;
 that route is not checked against the allowance, and it read 5 edges on
-route 11 and 19 on route 12.
+route 11 and 19 on route 12. The ECO and trim stages route their changed
+nets globally under the layout rules' common reserve of 25% rather than
+the route stage's 15% (10% on M6), and the router reports edges over that
+reserve there (40,758 in the first ECO pass and 12 in the trim on route
+12); those counts are not checked either, and detailed routing closes
+every net with no violation.
 
 
 Route 12's checks
