@@ -254,6 +254,7 @@ module spa_parser
     always_comb begin
       for (int layout = 0; layout < 4; layout++) begin
         logic       optional;
+        logic       extension;
         logic       chain;
         logic       first_short;
         logic       first_long;
@@ -263,17 +264,20 @@ module spa_parser
 
         start = tunnel_start(layout);
         optional = |byte_at(frame, start)[2:0];
+        extension = byte_at(frame, start)[2];
         tunnel_header_ok[layout] = byte_at(frame, start)[7:4] == 4'b0011
                                    && byte_at(frame, start + 1) == GTPU_G_PDU;
 
-        chain = optional && byte_at(frame, start + 11) != 8'd0;
+        // Any of E, S and PN brings the optional fields, but byte 11 names
+        // a next extension only while E is set.
+        chain = extension && byte_at(frame, start + 11) != 8'd0;
         first_short = byte_at(frame, start + 12) == 8'd1;
         first_long = byte_at(frame, start + 12) == 8'd2;
         second_at_short = chain && first_short && byte_at(frame, start + 15) != 8'd0;
         second_at_long = chain && first_long && byte_at(frame, start + 19) != 8'd0;
 
         tunnel_length[layout][0] = !optional;
-        tunnel_length[layout][1] = optional && byte_at(frame, start + 11) == 8'd0;
+        tunnel_length[layout][1] = optional && !chain;
         tunnel_length[layout][2] = chain && first_short && byte_at(frame, start + 15) == 8'd0;
         tunnel_length[layout][3] = (chain && first_long && byte_at(frame, start + 19) == 8'd0)
                                    || (second_at_short && byte_at(frame, start + 16) == 8'd1

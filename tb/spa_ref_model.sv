@@ -332,7 +332,8 @@ package spa_ref_model;
         end
         gtp_length = 8;
         if (gtp_flags[2:0] != 3'b0) begin
-          next = frame_byte(frame, gtp + 11);
+          // byte 11 is the next extension type only with E set
+          next = gtp_flags[2] ? frame_byte(frame, gtp + 11) : 8'h0;
           gtp_length = 12;
           extensions = 0;
           while (next != 8'h0) begin
