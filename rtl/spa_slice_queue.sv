@@ -8,7 +8,7 @@ module spa_slice_queue
   input  logic    clk,
   input  logic    rst,
 
-  // offers from the two taps, N3 first
+  // offers from the two taps, N3 first when both are accepted
   input  logic    first_offer,
   input  record_t first_record,
   output logic    first_accept,
@@ -32,6 +32,8 @@ module spa_slice_queue
   logic                    stored;
   logic                    room_one;
   logic                    room_two;
+  logic                    contest;
+  logic                    second_turn;
   logic                    pop;
   logic                    bypass;
   logic                    write_first;
@@ -48,8 +50,10 @@ module spa_slice_queue
   assign stored = count != '0;
   assign room_one = count < COUNT_BITS'(DEPTH);
   assign room_two = count < COUNT_BITS'(DEPTH - 1);
-  assign first_accept = first_offer & room_one;
-  assign second_accept = second_offer & (first_offer ? room_two : room_one);
+  // Both taps offer and one place is left: the taps take it in turn.
+  assign contest = first_offer & second_offer & room_one & !room_two;
+  assign first_accept = first_offer & room_one & !(contest & second_turn);
+  assign second_accept = second_offer & (first_offer ? (room_two | (contest & second_turn)) : room_one);
 
   // present the head, bypassing an empty queue
   assign head_valid = stored | first_accept | second_accept;
@@ -66,7 +70,11 @@ module spa_slice_queue
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      second_turn <= 1'b0;
     end else begin
+      if (contest) begin
+        second_turn <= !second_turn;
+      end
       if (pop) begin
         read_pointer <= following(read_pointer);
       end
