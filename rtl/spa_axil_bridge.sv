@@ -165,11 +165,12 @@ module spa_axil_bridge (
   end
 
   // load the access and step through it
+  // A control reset leaves the held access alone: the core can see the
+  // request for two more of its cycles, and back in IDLE the access is unused.
   always_ff @(posedge ctl_clk) begin
     if (ctl_reset) begin
       state <= IDLE;
       request <= 1'b0;
-      access_write <= 1'b0;
       response_data <= 32'd0;
       response_error <= 1'b0;
     end else begin
