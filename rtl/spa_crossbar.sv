@@ -127,7 +127,7 @@ module spa_crossbar
 
   // queue each slice's records
   // Both taps may offer to one slice in one cycle. The queue then takes both,
-  // N3 ahead of N6, or only N3 when one place is left, and N6 waits.
+  // N3 ahead of N6, or gives one place left to the taps in turn.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
 
     spa_slice_queue #(
