@@ -165,9 +165,9 @@ paths between the two clocks keep 51.0 ps of setup slack at SS (``ctl_clk`` to
 in the bridge) beyond the uncertainty below.
 
 ``clk_a`` and ``clk_b`` must both run whenever the clock switch may move, which is during
-a rate switch and during a reset of both domains in mode B. A side of the switch lets go
-only on its own clock edges. ``ctl_clk`` must run whenever software accesses the
-registers and during either reset.
+a rate switch, during a reset of both domains in mode B and during the power-on reset in
+either mode. A side of the switch lets go only on its own clock edges. ``ctl_clk`` must
+run whenever software accesses the registers and during either reset.
 
 The block's constraints assume the clock uncertainty below at its pins. The jitter and
 the skew between pins that the chip delivers must fit in it.
@@ -308,9 +308,15 @@ The counts below cover these in both modes.
      - 32 core clock cycles, counted on ``clk_b`` in mode B
      - 23.7 ns
      - 45.7 ns
+   * - both at power-on
+     - ``clk_b``
+     - 32 ``clk_b`` cycles
+     - 45.7 ns
+     - 45.7 ns
 
-At power-on, assert both resets together. CLK_SEL then returns to ``clk_a``, and in mode B
-the core clock switches during the reset.
+At power-on, assert both resets together with ``clk_b`` running, and hold them for 32
+``clk_b`` cycles. A reset of both domains returns CLK_SEL to ``clk_a``, and in mode B the
+core clock switches during the reset.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -373,7 +379,8 @@ seventh step. Registers are at the byte addresses given.
    * - 6
      - TIME_STEP (0x01C), bits 23 to 0
      - Write the step of the new core clock. With 1 ns timestamps that is 48545 in mode A
-       and 93622 in mode B.
+       and 93622 in mode B. When you switch to ``clk_a``, write TIME_STEP before CLK_SEL
+       (step 4).
    * - 7
      - none
      - Move the taps' front end and the exporter to the new clock and confirm that they

@@ -303,8 +303,9 @@ Ethernet
 
 IPv4
    The version must be 4, the header length (IHL) 5, and the MF flag and the fragment
-   offset 0, or the status is UNSUPPORTED. The header is 20 bytes, with the total length
-   at 2, the protocol at 9, the source address at 12 and the destination address at 16.
+   offset 0, or the status is UNSUPPORTED. The version, IHL, MF and offset checks come
+   before the protocol check. The header is 20 bytes, with the total length at 2, the
+   protocol at 9, the source address at 12 and the destination address at 16.
 
 IPv6
    The version field is not checked. The header is 40 bytes, with the payload length at
@@ -579,8 +580,8 @@ table. Events of different slices may leave out of record order, so you match ea
 event to its record by tap and number. The composer takes the slices with a record event
 ready in round-robin order, and it sends a loss event only in a cycle in which no slice
 has a record event ready. It takes the slices' loss queues in a second round-robin order.
-The loss events of one scan leave together, lowest way first. No event is dropped while
-``evt_tready`` is low.
+The loss events of one scan leave lowest way first, and loss events of other slices may
+come between them. No event is dropped while ``evt_tready`` is low.
 
 Registers
 =========
@@ -824,6 +825,7 @@ keep their contents. To switch, you:
 #. poll CLK_STATUS until only the new side runs (0x1 for ``clk_a``, 0x2 for ``clk_b``),
 #. write TIME_STEP for the new core clock, with the value that *duvetyn-spa
    specification*, section Timebase and timeout scanner, derives for your timestamp unit,
+   or write it before CLK_SEL (step 4) when you switch to ``clk_a``,
 #. confirm that the taps' front end and the exporter run on the new clock,
 #. clear CTRL.quiesce and let the taps send again.
 

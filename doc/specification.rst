@@ -102,10 +102,13 @@ hash by a multiply and shift, which lets M be any number in the range.
 
 The hash does not depend on the direction of the segment. A segment and its
 acknowledgment reach the same slice and set, and the records of one flow meet in one slice
-and keep their order there. A record whose status is not OK goes to the slices in turn,
-starting from slice 0 after a core reset, with its flow fields (set, signature, sequence
-end, acknowledgment and flags) set to zero. It takes a slot in its slice's record event
-queue and passes the slice's pipeline without reading the SRAMs.
+and keep their order there. Records of one tap keep their order. Records of the two taps
+are applied in the order in which they enter the slice's record queue, so a record that
+waits in its launch FIFO can be overtaken by a later record of the other tap. A record
+whose status is not OK goes to the slices in turn, starting from slice 0 after a core
+reset, with its flow fields (set, signature, sequence end, acknowledgment and flags) set to
+zero. It takes a slot in its slice's record event queue and passes the slice's pipeline
+without reading the SRAMs.
 
 Apart from the two side gates of the clock switch, the block has no clock gates. Wide
 registers load by enable, so the clock tree has no gated branches.
@@ -630,9 +633,9 @@ Rate switch
 ===========
 
 Rates switch without a reset, with the taps idle, and the tables keep their contents.
-Software sets CTRL.quiesce, which stops the scanners, waits for STATUS.idle, moves CLK_SEL,
-writes TIME_STEP for the new core clock and clears CTRL.quiesce once the neighbours run on
-the new clock. The steps are listed in *duvetyn-spa interface*, section Rate switch.
+Software sets CTRL.quiesce, which stops the scanners, waits for STATUS.idle, writes CLK_SEL
+and TIME_STEP for the new core clock and clears CTRL.quiesce once the neighbours run on the
+new clock. The steps are listed in *duvetyn-spa interface*, section Rate switch.
 
 STATUS.idle reads 1 only when no record or event is left in the block, no scan is in
 flight, ``evt_tvalid`` is low and the scanners are stopped. No event can then appear during
@@ -671,6 +674,10 @@ You must hold each reset low for at least the time in the table below.
    * - both together
      - the longer of the two
      - 23.7 ns
+     - 45.7 ns
+   * - both at power-on
+     - 32 ``clk_b`` cycles, with ``clk_b`` running
+     - 45.7 ns
      - 45.7 ns
 
 The ``ctl_clk`` cycles of ``core_rst_n`` let the core-in-reset flag pass its synchronizer
