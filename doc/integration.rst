@@ -334,7 +334,7 @@ core clock switches during the reset.
      - CLK_SEL, the other ``ctl_clk`` registers and the core clock's source. Accesses to
        ID, CLK_SEL and CLK_STATUS go on.
    * - ``ctl_rst_n``
-     - Clears the bridge and the ``ctl_clk`` registers other than CLK_SEL.
+     - Returns the bridge to idle and clears the ``ctl_clk`` registers other than CLK_SEL.
        ``axil_awready``, ``axil_wready`` and ``axil_arready`` fall at once and rise again
        at the second ``ctl_clk`` edge after the pin rises. ``axil_bvalid`` and
        ``axil_rvalid`` fall at the first ``ctl_clk`` edge, and an outstanding access is

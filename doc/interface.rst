@@ -322,11 +322,11 @@ Outer headers on N3
 
 GTP-U length on N3
    The GTP-U header is 8 bytes, and 12 when any of E (bit 2), S (bit 1) or PN (bit 0) of
-   byte 0 is set. Then byte 11 holds the next extension type. While that type is nonzero,
-   an extension header follows. Its byte 0 gives its length in 4-byte units, which must be
-   1 or 2, and its last byte gives the next type. More than two extension headers, or a
-   length other than 1 or 2, gives UNSUPPORTED. The GTP-U length is therefore 8, 12, 16,
-   20, 24 or 28 bytes, and the inner IP header follows it.
+   byte 0 is set. Only with E set does byte 11 hold the next extension type, and while
+   that type is nonzero an extension header follows. Its byte 0 gives its length in 4-byte
+   units, which must be 1 or 2, and its last byte gives the next type. More than two
+   extension headers, or a length other than 1 or 2, gives UNSUPPORTED. The GTP-U length is
+   therefore 8, 12, 16, 20, 24 or 28 bytes, and the inner IP header follows it.
 
 Inner header
    On N3 the inner header's version is given by its first nibble, 4 for IPv4 and 6 for
@@ -844,8 +844,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Requests
      - Outcome
    * - records of both taps for one slice in one cycle
-     - Both are queued, N3's first. The slice applies them in that order, and their
-       events leave in that order.
+     - With two free places in the slice's record queue, both are queued, N3's first.
+       With one, the place goes to the two taps in turn, N3 first after a core reset, and
+       the other tap's record waits in its launch FIFO. The slice applies the records in
+       the order in which they are queued, and their events leave in that order.
    * - two records on one set back to back
      - The second record sees the first one's update through forwarding. The result is
        that of applying them one after the other.

@@ -698,7 +698,8 @@ the length on ``clk_b`` in that case.
        reset values, the counters to 0, the record numbers, ``now``
      - CLK_SEL and the other ``ctl_clk`` registers, the core clock's source
    * - ``ctl_rst_n`` alone
-     - the bridge and the ``ctl_clk`` registers other than CLK_SEL, an outstanding access
+     - the bridge's state, which returns to idle and drops an outstanding access, and the
+       ``ctl_clk`` registers other than CLK_SEL
      - CLK_SEL (the core clock does not move under traffic) and the whole core, which
        runs on
    * - both together
