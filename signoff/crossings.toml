@@ -36,7 +36,7 @@ scheme = "other"
 from = ["ctl_rst_n"]
 to = ["u_bridge.aw_held", "u_bridge.w_held", "u_bridge.state", "u_bridge.aw_address", "u_bridge.w_data", "u_bridge.w_strobe", "u_bridge.access_address", "u_bridge.access_write"]
 modes = ["func_a", "func_b"]
-reason = "The pin drops axil_awready, axil_wready and axil_arready at once, and these gate the bridge's address, data and state loads. When the pin falls it also asserts the control reset synchronizer, so aw_held, w_held and the state are reset on the next edge. The registers without a reset (the held address and data and the access with its write flag) load from the pin's path only in IDLE, where nothing reads them until they are loaded again. When the pin rises the ready outputs stay low until the synchronized reset releases two edges later, so the rising edge reaches no register."
+reason = "The pin drops axil_awready, axil_wready and axil_arready at once, and these gate the bridge's address, data and state loads. When the pin falls it also asserts the control reset synchronizer, so aw_held, w_held and the state are reset on the next edge. The registers without a reset (the held address and data and the access with its write flag) keep their values through the reset, so the core, which may see the dropped request for two more of its cycles, reads a steady access. They load again only in IDLE, after the ready outputs have risen. When the pin rises the ready outputs stay low until the synchronized reset releases two edges later, so the rising edge reaches no register."
 
 # clock switch select
 [[crossing]]
