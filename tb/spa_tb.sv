@@ -1776,6 +1776,7 @@ module spa_tb;
              STATUS_OK, "record after two one-beat records");
     cases = parser_cases.size();
     walk_cases();
+    optional_word_cases();
 
     // stream random cases with gaps between beats
     note("stream of the same cases with gaps");
@@ -1791,6 +1792,97 @@ module spa_tb;
     drain(4000, "parser stream");
     note($sformatf("%0d directed cases and 60 streamed", cases));
     check_counters("parser");
+  endtask
+
+  // N3 frame with the given GTP-U flags and byte 11
+  function automatic tap_item_t optional_word_item(input flow_state_t state, input segment_t segment,
+                                                   input logic [7:0] flags, input logic [7:0] next_type,
+                                                   input logic [63:0] ts);
+    /*verilator no_inline_task*/
+    frame_spec_t spec;
+    tap_item_t item;
+    int start;
+    spec = frame_builder::segment_spec(state.flow, segment, 1'b0);
+    spec.gtp_flags = flags;
+    spec.extensions = 0;
+    spec.extension_length = '0;
+    spec.extension_type = '0;
+    if ((flags & GTP_E) != 0) begin
+      spec.extensions = 1;
+      spec.extension_length[0] = 8'd1;
+      spec.extension_type[0] = next_type;
+    end
+    item = make_item(spec, ts, 0);
+
+    // fill sequence number, N-PDU number and byte 11
+    start = 14 + 20 + 8;
+    item.frame[8 * (start + 8) +: 8] = 8'hA5;
+    item.frame[8 * (start + 9) +: 8] = 8'h3C;
+    item.frame[8 * (start + 10) +: 8] = 8'h7E;
+    item.frame[8 * (start + 11) +: 8] = next_type;
+    return item;
+  endfunction
+
+  // one flow at both taps
+  task automatic optional_word_flow(input logic [7:0] flags, input logic [7:0] next_type, input logic inner_v6,
+                                    input logic [63:0] ts);
+    flow_t flow;
+    flow_state_t state;
+    segment_t segment;
+    flow = frame_builder::random_flow(gw_n3_addr, gw_n6_mac);
+    flow.outer_v6 = 1'b0;
+    flow.ran_addr = ipv4_mapped({8'd172, 8'd16, 16'(random_source::word())});
+    flow.gateway_addr = ipv4_mapped(gw_n3_addr);
+    flow.n3_vlan = 1'b0;
+    flow.gtp_layout = 3'd0;
+    flow.inner_v6 = inner_v6;
+    flow.client_addr = inner_v6 ? {16'h2001, 16'h0db8, 96'(random_source::word())} : ipv4_mapped(random_source::word());
+    flow.server_addr = inner_v6 ? {16'h2606, 16'h4700, 96'(random_source::word())} : ipv4_mapped(random_source::word());
+    state = frame_builder::new_flow_state(flow);
+
+    // The N6 copies carry no tunnel, so their outcomes show that N3 found the same flow and sequence end.
+    segment = frame_builder::data_segment(state, 1'b1, 600);
+    one(0, with_intent(optional_word_item(state, segment, flags, next_type, ts), DATA_STARTED, ACK_NONE));
+    one(1, with_intent(segment_item(state, segment, 1'b1, ts + 100, 0), DATA_TRANSIT, ACK_NONE));
+    segment = frame_builder::ack_segment(state, 1'b0, state.client_seq);
+    one(1, with_intent(segment_item(state, segment, 1'b1, ts + 500, 0), DATA_NONE, ACK_RTT));
+    one(0, with_intent(optional_word_item(state, segment, flags, next_type, ts + 600), DATA_NONE, ACK_RTT));
+  endtask
+
+  // GTP-U optional word with and without E
+  task automatic optional_word_cases();
+    logic [7:0] flags [3];
+    logic [7:0] next_types [3];
+    logic [31:0] parse_errors;
+    int flows;
+    flags = '{GTP_BASE | GTP_S, GTP_BASE | GTP_PN, GTP_BASE | GTP_S | GTP_PN};
+    next_types = '{PDU_SESSION_CONTAINER, 8'h01, 8'hC0};
+    reg_read(REG_PARSE_ERRORS, parse_errors);
+    flows = 0;
+
+    // send S or PN with E clear and byte 11 nonzero
+    note("GTP-U sequence and N-PDU fields with E clear and byte 11 nonzero");
+    for (int f = 0; f < 3; f++) begin
+      for (int n = 0; n < 3; n++) begin
+        for (int v6 = 0; v6 < 2; v6++) begin
+          optional_word_flow(flags[f], next_types[n], 1'(v6), traffic_time);
+          traffic_time += 64'd1000;
+          flows++;
+        end
+      end
+    end
+
+    // send E with one PDU session container
+    note("GTP-U E set with a PDU session container");
+    for (int low = 0; low < 4; low++) begin
+      for (int v6 = 0; v6 < 2; v6++) begin
+        optional_word_flow(GTP_BASE | GTP_E | 8'(low), PDU_SESSION_CONTAINER, 1'(v6), traffic_time);
+        traffic_time += 64'd1000;
+        flows++;
+      end
+    end
+    reg_expect(REG_PARSE_ERRORS, parse_errors, "PARSE_ERRORS after the GTP-U optional word flows");
+    note($sformatf("%0d flows with the GTP-U optional word, each seen at N3 and N6", flows));
   endtask
 
   function automatic logic [3:0] expected_status(input frame_spec_t spec);

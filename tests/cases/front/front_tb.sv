@@ -747,6 +747,25 @@ module front_tb;
                    32'h2222_0000, 1200, 8'h10, 1'b1, 64'h740);
     directed(0, 64'h740, 1'b0, 1'b1);
 
+    // S or PN without E: byte 11 holds no next type, so the inner header is at GTP-U byte 12
+    radio_v4(1'b0, 0, 8'h32, 0, 0, 32'h5DB8_D822, 32'h0A01_0203, 8'd6, 32'h0000_5000, 300);
+    frame[42 + 11] = 8'h85;
+    expect_segment("n3 sequence number, E clear, byte 11 0x85, inner ipv4 at 54", 0, mapped(32'h5DB8_D822), 16'd5001,
+                   mapped(32'h0A01_0203), 16'd443, 32'h0000_5000, 32'h0000_1000, 300, 8'h18, 1'b1, 64'h741);
+    directed(0, 64'h741, 1'b0, 1'b1);
+
+    radio_v6(1'b0, 0, 8'h31, 0, HOST_A, HOST_B, 200);
+    frame[42 + 11] = 8'h01;
+    expect_segment("n3 N-PDU number, E clear, byte 11 0x01, inner ipv6 at 54", 0, HOST_A, 16'd5002, HOST_B, 16'd8080,
+                   32'h1111_0000, 32'h2222_0000, 200, 8'h10, 1'b1, 64'h742);
+    directed(0, 64'h742, 1'b0, 1'b1);
+
+    radio_v4(1'b0, 1, 8'h33, 0, 0, 32'h5DB8_D822, 32'h0A01_0203, 8'd6, 32'h0000_6000, 40);
+    frame[46 + 11] = 8'hC0;
+    expect_segment("n3 vlan, S and PN, E clear, byte 11 0xC0, inner ipv4 at 58", 0, mapped(32'h5DB8_D822), 16'd5001,
+                   mapped(32'h0A01_0203), 16'd443, 32'h0000_6000, 32'h0000_1000, 40, 8'h18, 1'b1, 64'h743);
+    directed(0, 64'h743, 1'b0, 1'b1);
+
     radio_v6(1'b0, 1, 8'h34, 1, HOST_A, HOST_B, 100);
     expect_segment("n3 vlan, pdu session container, inner ipv6 at 66", 0, HOST_A, 16'd5002, HOST_B, 16'd8080,
                    32'h1111_0000, 32'h2222_0000, 100, 8'h10, 1'b1, 64'h745);
