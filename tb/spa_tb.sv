@@ -27,6 +27,13 @@ module spa_tb;
   localparam int RING = 16384;
   localparam int MAX_ERRORS = 12;
   localparam int LATENCY_LIMIT = 14;
+  localparam int SHARED_STREAM = 400;
+  localparam int SHARED_WAIT = 400;
+  localparam int SHARED_EVENT_LIMIT = 60;
+  localparam int SHARE_RECORDS = 300;
+  localparam int SHARE_WINDOW = 400;
+  localparam int SHARE_LOW = 400;
+  localparam int SHARE_HIGH = 600;
 
   // one record offered at a tap
   typedef struct packed {
@@ -170,6 +177,7 @@ module spa_tb;
   int unsigned  tap_count [2];
   longint       beats_accepted [2];
   longint       records_closed [2];
+  longint       tap_events [2];
 
   // records waiting for their events
   record_info_t expected_record [2][RING];
@@ -528,6 +536,7 @@ module spa_tb;
     // match a record event by tap and number
     record_events_received++;
     t = int'(bits[4]);
+    tap_events[t]++;
     index = int'(bits[63:32] % RING);
     if (expected_state[t][index] == 2'd0 || expected_record[t][index].number != bits[63:32]) begin
       fail($sformatf("unexpected record event %s", reference_model::describe_record_event(bits)));
@@ -2062,6 +2071,13 @@ module spa_tb;
     end
     reg_write(REG_CTRL, CTRL_SCAN_ENABLE);
 
+    // share one slice between the taps at their peak rate
+    note("one slice shared by both taps");
+    slice = 3'(random_source::range(0, SLICES - 1));
+    late_tap_case(0, slice, 64'd2_550_000);
+    late_tap_case(1, slice, 64'd2_560_000);
+    peak_share_case(slice, 64'd2_570_000);
+
     // leave stale entries at every first missing milestone, in every slice
     note("loss sides and flags");
     reg_write(REG_TIMEOUT, 32'd50000);
@@ -2200,6 +2216,129 @@ module spa_tb;
     segment = frame_builder::ack_segment(state, 1'b1, state.server_seq);
     one(0, with_intent(segment_item(state, segment, 1'b0, ts + 8, 0), DATA_NONE, ACK_RTT));
     expect_loss(state.flow, entering, SIDE_CORE, 8'b0101_1111);
+  endtask
+
+  // One tap sends a record every two cycles into one slice, and from cycle 300 the other sends three records
+  // for that slice. Each of the three must have its event within SHARED_EVENT_LIMIT cycles of the offer while
+  // the busy tap goes on sending.
+  task automatic late_tap_case(input int busy, input logic [2:0] slice, input logic [63:0] ts);
+    flow_state_t busy_flows [8];
+    flow_state_t state;
+    segment_t segment;
+    longint offer_cycle;
+    longint events_before;
+    longint beats_before;
+    longint event_cycles [3];
+    int late;
+    int got;
+    int waited;
+    int busy_left;
+    late = 1 - busy;
+    note($sformatf("%s sends a record every two cycles into slice %0d, %s three records from cycle 300",
+                   busy ? "N6" : "N3", slice, late ? "N6" : "N3"));
+
+    // queue the busy tap's stream
+    for (int i = 0; i < 8; i++) begin
+      busy_flows[i] = frame_builder::new_flow_state(flow_in_slice(slice));
+    end
+    for (int i = 0; i < SHARED_STREAM; i++) begin
+      state = busy_flows[i % 8];
+      segment = frame_builder::data_segment(state, busy == 0, 200);
+      busy_flows[i % 8] = state;
+      offer(busy, segment_item(state, segment, 1'(busy), ts + 64'(i), 0));
+    end
+    core_cycles(300);
+
+    // offer three records of new flows at the other tap
+    events_before = tap_events[late];
+    for (int i = 0; i < 3; i++) begin
+      state = frame_builder::new_flow_state(flow_in_slice(slice));
+      segment = frame_builder::data_segment(state, late == 0, 300);
+      offer(late, with_intent(segment_item(state, segment, 1'(late), ts + 64'(1000 + i), 0), DATA_STARTED,
+                              ACK_NONE));
+    end
+    offer_cycle = core_cycle;
+    beats_before = beats_accepted[busy];
+
+    // wait for their events
+    got = 0;
+    waited = 0;
+    while (got < 3 && waited < SHARED_WAIT) begin
+      core_cycles(1);
+      waited++;
+      while (got < 3 && tap_events[late] - events_before > longint'(got)) begin
+        event_cycles[got] = core_cycle - offer_cycle;
+        got++;
+      end
+    end
+    busy_left = tap_queue[busy].size();
+    note($sformatf("%s events after %0d, %0d and %0d cycles; %s moved %0d beats meanwhile, %0d records still queued",
+                   late ? "N6" : "N3", (got > 0) ? event_cycles[0] : -1, (got > 1) ? event_cycles[1] : -1,
+                   (got > 2) ? event_cycles[2] : -1, busy ? "N6" : "N3", beats_accepted[busy] - beats_before,
+                   busy_left));
+
+    // judge each record against the bound
+    for (int i = 0; i < 3; i++) begin
+      if (i >= got) begin
+        fail($sformatf("%s record %0d for slice %0d has no event %0d cycles after its offer, while %s sent %0d beats",
+                       late ? "N6" : "N3", i, slice, waited, busy ? "N6" : "N3", beats_accepted[busy] - beats_before));
+      end else if (event_cycles[i] > SHARED_EVENT_LIMIT) begin
+        fail($sformatf("%s record %0d for slice %0d has its event %0d cycles after its offer, over %0d",
+                       late ? "N6" : "N3", i, slice, event_cycles[i], SHARED_EVENT_LIMIT));
+      end
+    end
+    if (busy_left == 0) begin
+      fail($sformatf("%s stopped sending before the last event of the other tap", busy ? "N6" : "N3"));
+    end
+    drain(8 * SHARED_STREAM, "one slice shared by both taps");
+  endtask
+
+  // Both taps send a record every two cycles into one slice, which takes one record every two cycles. Over a
+  // window each tap must have between SHARE_LOW and SHARE_HIGH per 1000 of its beats accepted.
+  task automatic peak_share_case(input logic [2:0] slice, input logic [63:0] ts);
+    flow_state_t flows [2][8];
+    flow_state_t state;
+    segment_t segment;
+    longint beats_before [2];
+    int permille [2];
+    note($sformatf("both taps at their peak into slice %0d", slice));
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < 8; i++) begin
+        flows[t][i] = frame_builder::new_flow_state(flow_in_slice(slice));
+      end
+    end
+    tap_hold = 2'b11;
+    for (int i = 0; i < SHARE_RECORDS; i++) begin
+      for (int t = 0; t < 2; t++) begin
+        state = flows[t][i % 8];
+        segment = frame_builder::data_segment(state, t == 0, 100);
+        flows[t][i % 8] = state;
+        offer(t, segment_item(state, segment, 1'(t), ts + 64'(i), 0));
+      end
+    end
+    core_cycles(1);
+    tap_hold = 2'b00;
+
+    // measure after the queues have filled
+    core_cycles(100);
+    beats_before[0] = beats_accepted[0];
+    beats_before[1] = beats_accepted[1];
+    core_cycles(SHARE_WINDOW);
+    for (int t = 0; t < 2; t++) begin
+      permille[t] = int'((beats_accepted[t] - beats_before[t]) * 1000 / SHARE_WINDOW);
+    end
+    note($sformatf("over %0d cycles N3 had %0d and N6 %0d per 1000 of their beats accepted", SHARE_WINDOW,
+                   permille[0], permille[1]));
+    for (int t = 0; t < 2; t++) begin
+      if (tap_queue[t].size() == 0) begin
+        fail($sformatf("%s ran out of records inside the window", t ? "N6" : "N3"));
+      end
+      if (permille[t] < SHARE_LOW || permille[t] > SHARE_HIGH) begin
+        fail($sformatf("%s had %0d per 1000 of its beats accepted with both taps at peak into slice %0d, expected %0d to %0d",
+                       t ? "N6" : "N3", permille[t], slice, SHARE_LOW, SHARE_HIGH));
+      end
+    end
+    drain(8 * SHARE_RECORDS, "both taps at peak into one slice");
   endtask
 
   // offer one record and wait for its event
@@ -2696,6 +2835,8 @@ module spa_tb;
     beats_accepted[1] = 0;
     records_closed[0] = 0;
     records_closed[1] = 0;
+    tap_events[0] = 0;
+    tap_events[1] = 0;
     tap_wait[0] = 0;
     tap_wait[1] = 0;
     for (int i = 0; i < 8; i++) begin

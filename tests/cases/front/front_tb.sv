@@ -328,19 +328,13 @@ module front_tb;
     numbers[tap]++;
   endtask
 
-  // expected record of a TCP segment
-  task automatic expect_segment(input string name, input int tap, input logic [127:0] source, input logic [15:0] source_port,
-                                input logic [127:0] destination, input logic [15:0] destination_port,
-                                input logic [31:0] sequence_number, input logic [31:0] ack, input int payload,
-                                input logic [7:0] flags, input bit entering, input logic [63:0] ts);
-    expect_t     entry;
+  // CRC-32 of a flow's ordered addresses, ports and protocol
+  function automatic logic [31:0] flow_crc(input logic [127:0] source, input logic [15:0] source_port,
+                                           input logic [127:0] destination, input logic [15:0] destination_port);
     logic [143:0] low;
     logic [143:0] high;
-    logic [7:0]  message [37];
-    logic [31:0] crc;
-    logic [31:0] seq_end;
-    bit          swapped;
-
+    logic [7:0]   message [37];
+    bit           swapped;
     swapped = {source, source_port} > {destination, destination_port};
     low = swapped ? {destination, destination_port} : {source, source_port};
     high = swapped ? {source, source_port} : {destination, destination_port};
@@ -353,7 +347,25 @@ module front_tb;
     message[34] = high[15:8];
     message[35] = high[7:0];
     message[36] = 8'd6;
-    crc = reference_crc(message);
+    return reference_crc(message);
+  endfunction
+
+  function automatic int slice_of(input logic [31:0] crc);
+    return (int'(crc[31:16]) * SLICES) >> 16;
+  endfunction
+
+  // expected record of a TCP segment
+  task automatic expect_segment(input string name, input int tap, input logic [127:0] source, input logic [15:0] source_port,
+                                input logic [127:0] destination, input logic [15:0] destination_port,
+                                input logic [31:0] sequence_number, input logic [31:0] ack, input int payload,
+                                input logic [7:0] flags, input bit entering, input logic [63:0] ts);
+    expect_t     entry;
+    logic [31:0] crc;
+    logic [31:0] seq_end;
+    bit          swapped;
+
+    swapped = {source, source_port} > {destination, destination_port};
+    crc = flow_crc(source, source_port, destination, destination_port);
     seq_end = sequence_number + 32'(payload) + 32'(flags[1]) + 32'(flags[0]);
 
     entry.name = name;
@@ -367,7 +379,7 @@ module front_tb;
     entry.record.has_ack = flags[4];
     entry.record.sig = crc[31:8];
     entry.record.set = crc[7:0];
-    entry.record.slice = 3'((int'(crc[31:16]) * SLICES) >> 16);
+    entry.record.slice = 3'(slice_of(crc));
     entry.record.seq_end = seq_end;
     entry.record.ack = ack;
     entry.record.tcp_flags = flags;
@@ -613,6 +625,69 @@ module front_tb;
     drain();
     scan_permille = 0;
     hold_permille = 0;
+  endtask
+
+  // Both taps at full rate into one slice, which takes at most two records in four cycles. The slice
+  // queue must give its last place to the taps in turn, so while both send each has about half its beats
+  // accepted.
+  task automatic shared_slice(input int records, input int slice);
+    int offered [2];
+    int accepted [2];
+    int permille [2];
+    for (int tap = 0; tap < 2; tap++) begin
+      offered[tap] = 0;
+      accepted[tap] = 0;
+    end
+    for (int index = 0; index < records; index++) begin
+      for (int tap = 0; tap < 2; tap++) begin
+        logic [31:0] source;
+        logic [31:0] destination;
+        logic [15:0] source_port;
+        logic [31:0] sequence_number;
+
+        // draw flows until one falls in the slice
+        destination = 32'h5DB8_D822;
+        do begin
+          source = $urandom();
+          source_port = 16'($urandom());
+        end while (slice_of(flow_crc(mapped(source), source_port, mapped(destination), 16'd80)) != slice);
+        sequence_number = $urandom();
+        start_frame();
+        if (tap == 0) begin
+          ethernet(OTHER_MAC, 0, 16'h0800);
+          ipv4(32'hC0A8_0101, 32'hC0A8_0202, 8'd17, 200, 5, 16'h0000);
+          udp(16'd2152);
+          gtpu(8'h30, 8'hFF, 8'h00);
+        end else begin
+          ethernet(OTHER_MAC, 0, 16'h0800);
+        end
+        ipv4(source, destination, 8'd6, 40 + 100, 5, 16'h0000);
+        tcp(source_port, 16'd80, sequence_number, 32'h5555_0000, 5, 8'h18);
+        expect_segment($sformatf("shared slice tap %0d record %0d", tap, index), tap, mapped(source), source_port,
+                       mapped(destination), 16'd80, sequence_number, 32'h5555_0000, 100, 8'h18, 1'b0,
+                       64'(index));
+        send(tap, 64'(index), 0, 1'b0, 1'b1);
+      end
+    end
+
+    // count offers and transfers while both taps still send
+    repeat (20) @(posedge clk);
+    while (beats[0].size() != 0 && beats[1].size() != 0) begin
+      @(posedge clk);
+      for (int tap = 0; tap < 2; tap++) begin
+        offered[tap] += int'(tap_valid[tap]);
+        accepted[tap] += int'(tap_valid[tap] && front_ready[tap]);
+      end
+    end
+    drain();
+    for (int tap = 0; tap < 2; tap++) begin
+      permille[tap] = (offered[tap] == 0) ? 0 : 1000 * accepted[tap] / offered[tap];
+      $display("tap %0d into slice %0d: %0d of %0d beats accepted while both sent, %0d per 1000", tap, slice,
+               accepted[tap], offered[tap], permille[tap]);
+      check($sformatf("shared slice tap %0d share", tap), permille[tap] >= 400 && permille[tap] <= 600,
+            $sformatf("%0d per 1000, expected 400 to 600", permille[tap]));
+    end
+    check("shared slice every record once, in tap order", all_seen(), "records missing");
   endtask
 
   int before_stream [2];
@@ -914,6 +989,9 @@ module front_tb;
       end
       check("rejected records in turn over every slice", spread_ok, "a rejected record went missing");
     end
+
+    $display("one slice shared by both taps at full rate");
+    shared_slice(400, 2);
 
     $display("random stream, both taps at full rate, scanner active");
     before_stream[0] = transfers[0];
