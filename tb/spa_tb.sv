@@ -27,6 +27,7 @@ module spa_tb;
   localparam int RING = 16384;
   localparam int MAX_ERRORS = 12;
   localparam int LATENCY_LIMIT = 14;
+  localparam int WRITE_REQUEST_EDGE = 3;
   localparam int SHARED_STREAM = 400;
   localparam int SHARED_WAIT = 400;
   localparam int SHARED_EVENT_LIMIT = 60;
@@ -2440,6 +2441,72 @@ module spa_tb;
     timeout = data[29:0];
   endtask
 
+  // TIMEOUT write with a ctl reset a given number of ctl_clk edges after the write is taken
+  int          counted_posted = 0;
+  int          counted_served = 0;
+  int          counted_edges;
+  real         counted_fraction;
+  logic [31:0] counted_value;
+  logic [1:0]  counted_response;
+  bit          counted_aborted;
+  int          counted_landed;
+
+  initial begin : counted_fork
+    forever begin
+      wait (counted_posted != counted_served);
+      fork
+        axil_write(REG_TIMEOUT, counted_value, 4'hF, counted_response, counted_aborted);
+        reset_after_write_taken();
+      join
+      counted_served++;
+    end
+  end
+
+  // count from the edge that takes the later of address and data
+  task automatic reset_after_write_taken();
+    bit address_taken;
+    bit data_taken;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    while (!(address_taken && data_taken)) begin
+      ctl_clock_edge();
+      address_taken |= axil_awvalid && axil_awready === 1'b1;
+      data_taken |= axil_wvalid && axil_wready === 1'b1;
+    end
+    ctl_cycles(counted_edges);
+    #(2.0 * period_a * counted_fraction);
+    ctl_reset_assert();
+    #(ctl_reset_ns());
+    ctl_reset_release();
+  endtask
+
+  // The bridge raises its core request on the third ctl_clk edge after the one that takes the write, and a
+  // request held for a whole ctl_clk cycle meets a clk_b edge. The pin falls after the given edge and the
+  // reset acts on the next, so from WRITE_REQUEST_EDGE on the core has taken the write.
+  task automatic counted_access(input int edges, input real fraction);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    previous = {2'b0, timeout};
+    value = {2'b0, ~timeout};
+    counted_edges = edges;
+    counted_fraction = fraction;
+    counted_value = value;
+    counted_posted++;
+    wait (counted_served == counted_posted);
+
+    // read in the first cycle after the reset ends
+    reg_read(REG_TIMEOUT, data);
+    expected = (edges >= WRITE_REQUEST_EDGE) ? value : previous;
+    if (data !== expected) begin
+      fail($sformatf("TIMEOUT 0x%08h after a ctl reset that fell %0d edges after the write was taken, expected the %s value 0x%08h (old 0x%08h, new 0x%08h)",
+                     data, edges, (edges >= WRITE_REQUEST_EDGE) ? "new" : "old", expected, previous, value));
+    end
+    counted_landed += int'(data === value);
+    timeout = data[29:0];
+  endtask
+
   // register read while the records drain
   int          draining_posted = 0;
   int          draining_served = 0;
@@ -2611,6 +2678,15 @@ module spa_tb;
     for (int offset = 0; offset < 12; offset++) begin
       swept_access(offset, 0.1 + 0.8 * (offset % 4) / 3.0, 1'b0, 32'd900000 + 32'(offset));
     end
+    note("ctl reset at each ctl_clk edge of a core write, counted from the edge that takes it");
+    reg_write(REG_TIMEOUT, 32'h2AAA_AAAA);
+    counted_landed = 0;
+    for (int edges = 0; edges < 16; edges++) begin
+      for (int part = 0; part < 3; part++) begin
+        counted_access(edges, 0.15 + 0.35 * part);
+      end
+    end
+    note($sformatf("%0d of %0d core writes cut by a ctl reset landed", counted_landed, 16 * 3));
     ctl_resets_done = 1'b1;
   endtask
 

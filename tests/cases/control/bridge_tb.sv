@@ -232,6 +232,15 @@ module bridge_tb;
     released = $realtime;
   end
 
+  // check the access holds while the core serves it
+  always @(reg_write or reg_address or reg_write_data or reg_write_strobe) begin
+    if (u_bridge.request_seen === 1'b1 && u_bridge.acknowledge === 1'b0) begin
+      $display("FAIL access changed at %.3f ns while the core serves it: write %b address 0x%03x data 0x%08x strobe %b",
+               $realtime, reg_write, {reg_address, 2'b00}, reg_write_data, reg_write_strobe);
+      errors++;
+    end
+  end
+
   // report one comparison
   task automatic expect_value(input string name, input logic [31:0] actual, input logic [31:0] expected);
     checks++;
@@ -527,6 +536,58 @@ module bridge_tb;
     check_read("GW_N3_ADDR after reset in write", 12'h020, 32'h0102_0304, OKAY);
   endtask
 
+  // a control reset at each ctl_clk cycle after the request rises
+  task automatic control_reset_sweep();
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    int first_errors;
+    int landed;
+    first_errors = errors;
+    landed = 0;
+    axi_read(12'h018, previous, response);
+    for (int cycles = 0; cycles < 8; cycles++) begin
+      for (int part = 0; part < 4; part++) begin
+
+        // offer every bit inverted and wait for the request
+        value = {2'b00, ~previous[29:0]};
+        #SETTLE;
+        axil_awvalid = 1'b1;
+        axil_awaddr = 12'h018;
+        axil_wvalid = 1'b1;
+        axil_wdata = value;
+        axil_wstrb = 4'hF;
+        @(posedge u_bridge.request);
+        #SETTLE;
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+
+        // pull the pin early or late in the cycle
+        repeat (cycles) @(posedge ctl_clk);
+        #(0.2ns + part * 0.3ns);
+        ctl_rst_n = 1'b0;
+        repeat (10) @(posedge ctl_clk);
+        #0.2ns;
+        ctl_rst_n = 1'b1;
+        wait (ctl_reset_n);
+
+        // the write lands whole or not at all
+        axi_read(12'h018, data, response);
+        checks++;
+        if (data !== previous && data !== value) begin
+          $display("FAIL TIMEOUT 0x%08x after a control reset %0d cycles into a write, old 0x%08x, new 0x%08x",
+                   data, cycles, previous, value);
+          errors++;
+        end
+        landed += int'(data === value);
+        previous = data;
+      end
+    end
+    $display("%s control reset at each cycle of a core write: %0d of 32 writes landed",
+             (errors == first_errors) ? "ok  " : "FAIL", landed);
+  endtask
+
   initial begin
     int reset_errors;
     errors = 0;
@@ -557,6 +618,7 @@ module bridge_tb;
     access_during_core_reset();
     core_reset_during_read();
     control_reset_during_write();
+    control_reset_sweep();
     select_clock(1'b0);
     control_reset_alone(1'b0);
     core_reset_alone(1'b0);
