@@ -880,6 +880,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - A core access waits, or ends with SLVERR as described under Register bridge. A
        ``ctl_clk`` register access is served.
    * - an access during ``ctl_rst_n``
-     - Not accepted. An outstanding access is dropped and may or may not take effect.
+     - Not accepted. An outstanding access is dropped and may or may not take effect. A
+       dropped write takes effect whole or not at all.
    * - a tap beat or an event while ``core_rst_n`` asserts
      - As in Resets at the ports.
