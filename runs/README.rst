@@ -8,9 +8,9 @@ slack in ps under the mode's own constraints. Overflow is the number of
 global-route tracks over capacity in the congestion estimate taken at
 placement (place 3 and 4 give only the number of crowded gcells), and for
 the route runs the gcell edges over capacity at global route. Route 2 to
-route 8 and route 10 to route 12 give extracted slack at SS after the ECO,
+route 8 and route 10 to route 13 give extracted slack at SS after the ECO,
 and hold at FF (from route 5 on: the worst in any mode). The slack of route
-6, 7, 8 and 10 to 12 is read as sign-off reads it. Route 10a to 10g and
+6, 7, 8 and 10 to 13 is read as sign-off reads it. Route 10a to 10g and
 route 12a and 12b, which were not taken, give setup and hold under the
 flow's own constraints after the repair on the routed wires.
 
@@ -511,6 +511,18 @@ flow's own constraints after the repair on the routed wires.
      - 0
      - 40,337
      - `route_12`_
+   * - route 13
+     - 95,813 cells
+     - route 12's flow on the RTL with the GTP-U, slice queue and control reset mends, signed off
+     - 16.3
+     - 0.0
+     - 68.3
+     - 112.6
+     - 7.6 at FF
+     - 31 edges
+     - 0
+     - 40,581
+     - `route_13`_
 
 Up to route 8 the overflow counts an edge only where the congestion report's
 usage passes its capacity figure. From route 9 on it counts every edge that
@@ -519,8 +531,8 @@ which gives route 8 6 edges at global route rather than 4.
 
 Sign-off 1 ran on route 2, sign-off 2 on route 3, sign-off 3 on route 4,
 sign-off 4 on route 5, sign-off 5 on route 6, sign-off 6 on route 7, and
-sign-off 7 and the release run on route 8, sign-off 8 on route 10, sign-off 9 on route 11, and
-sign-off 10 on route 12. Their records are in `signoff`_.
+sign-off 7 and the release run on route 8, sign-off 8 on route 10, sign-off 9 on route 11,
+sign-off 10 on route 12, and sign-off 11 on route 13. Their records are in `signoff`_.
 
 .. _route_2: route_2.rst
 .. _route_3: route_3.rst
@@ -533,6 +545,7 @@ sign-off 10 on route 12. Their records are in `signoff`_.
 .. _route_10: route_10.rst
 .. _route_11: route_11.rst
 .. _route_12: route_12.rst
+.. _route_13: route_13.rst
 .. _signoff: signoff.rst
 .. _synth_1: synth_1.rst
 .. _place_1: place_1.rst

@@ -63,6 +63,10 @@ parasitics.
      - route 12
      - SIGNOFF PASS: 29 checks passed, 5 not applicable
      - none
+   * - sign-off 11
+     - route 13
+     - SIGNOFF PASS: 29 checks passed, 5 not applicable
+     - none
 
 Sign-off 5 is the first SIGNOFF PASS. Sign-off 4 was the first whole run with a verdict: SIGNOFF OPEN, with only
 the clock pulse goal open. Sign-off 1 and 2 were stopped after every check but the timing audit had
@@ -73,6 +77,47 @@ in CI) passes sdc, constrained and exceptions, but on the placement only. Every 
 check passed on both: size, structure, design, coverage, bench, grid,
 equivalence, crossings, LVS, rtl, placement, macros, power, gate
 simulation, parasitics, corners, IR drop, routing, DRC and mutants.
+
+Sign-off 11
+===========
+
+On route 13, built by ``make signoff SIGNOFF_OPTIONS=--record
+SIGNOFF_JOBS=10`` from a clean clone at commit 6673129 with an empty build
+folder, in 7,820 s: the flow to GDS, the trim stage, the views and every
+project check, which all passed, then the whole sign-off with ``-j 10`` in
+4,484 s, which wrote ``runs/signoff.csv``. The views in ``views/`` had been
+written from the working build of the same RTL and flow, and the rebuilt
+check found all 20 equal.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 78 s
+   PASS  gatesim      24 of 24 items passed, 526 s
+   PASS  mutants      2 of 2 items passed, 926 s
+   PASS  electrical   19 of 19 items passed, 1135 s
+   PASS  slack        63 of 63 items passed, 1141 s
+   PASS  ir           2 of 2 items passed, 1419 s
+   PASS  routing      5 of 5 items passed, 4155 s
+   PASS  sdc          35 of 35 items passed, 4484 s
+   figures: bench_sustained_permille=995 bench_event_latency_cycles=13 synth_cells=95797 die_area_um2=60971 core_area_um2=58797 cell_area_um2=17840 wire_length_um=1.4123e+06 power_mw=210.53 period_ns=0.74074 setup_slack_ns=0.016263 hold_slack_ns=0.007619
+   SIGNOFF PASS duvetyn_spa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   setup/func_a/SS 0.016263 ns (at least 0), gen_slice[0].u_slice.u_way3.u_ram/rd_out[121] to gen_slice[0].u_slice.read_stale_age[3]$_DFF_P_/D
+   setup/func_b/SS 0.068319 ns (at least 0), u_bridge.access_address[3]$_DFFE_PP_/QN to u_regs.counter[4][31]$_DFF_P_/D
+   setup/scan_shift/SS 0.1126 ns (at least 0), core_rst_n to u_front_n3.u_parser.second_beat[503]$_DFFE_PP_/D
+   hold/func_a/FF 0.009703 ns (at least 0), gen_slice[0].u_slice.stage2[9]$_DFF_P_/QN to gen_slice[0].u_slice.stage2[10]$_DFF_P_/SI
+   hold/scan_shift/TT 0.012749 ns (at least 0), axil_wdata[0] to u_bridge.w_data[0]$_DFFE_PP_/D
+   hold/scan_shift/FF 0.007619 ns (at least 0), gen_slice[0].u_slice.result_rtt[12]$_DFF_P_/QN to u_bridge.access_strobe[3]$_DFFE_PP_/SI
+   drop/VDD 2.3713 % (at most 3), 16.6 mV at remap27652 (187.326, 88.29)
+   drop/VSS 2.6809 % (at most 3), 18.8 mV at clkbuf_6_52__f_u_clock_mux_core_clk (187.974, 10.8)
+
+Every slack equals the flow's own reading (``make final-timing``) to 0.1
+ps. Against sign-off 10, cell area went from 17,826 to 17,840 um2, wire
+from 1.365 to 1.412 m and power from 208.10 to 210.53 mW, and the worst
+VSS drop rose from 2.26% to 2.68%, at a clock tree buffer at the foot of
+slice 2's west column. The mutant check caught 29 of 30 overall and 19 of
+20 in control, the same two mutants surviving. Route 13 has not been
+released.
 
 Sign-off 10
 ===========
