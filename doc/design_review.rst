@@ -19,14 +19,13 @@ stand under ``tests/cases/slice``, ``tests/cases/front`` and
 ``tests/cases/clock_switch``, and the protocol models run with ``make model``. The early
 sign-off run (``make early``) holds the placed design's constraints and taps to the
 limits, and the layout check (``make check-layout``) holds the placement to the floorplan
-and scan targets. Run "route 12" is the routed design, with its extracted timing
+and scan targets. Run "route 13" is the routed design, with its extracted timing
 (``make final-timing``, read as sign-off reads it), its clock report (``make
 clock-report``) and the transistor-level simulation of its switch path (``make
-switch-sim``), and "sign-off 10" is the whole sign-off run on it. Route 12 keeps the
-floorplan, pins and power grid of run "route 10", removes the cells that the scan stitch
-leaves without a load, and takes out the hold buffers that no mode or corner needs after the
-first ECO pass. Earlier runs are named
-where a figure comes from one.
+switch-sim``), and "sign-off 11" is the whole sign-off run on it. Route 13 keeps the
+floorplan, pins, power grid and flow of run "route 12" on the RTL with three mends (GTP-U
+walk, slice queue sharing, the bridge's control reset). Earlier runs are named where a
+figure comes from one.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -110,9 +109,9 @@ where a figure comes from one.
      - Exactly 2:1, 740.741 ps and 1481.482 ps with rising edges aligned, in the plan, the
        limits and the constraints.
      - Early sign-off run on the placed design. Routed timing of ``func_a`` at SS, TT and
-       FF (run "route 12") and sign-off's slack check (run "sign-off 10"). Sign-off 3 read
+       FF (run "route 13") and sign-off's slack check (run "sign-off 11"). Sign-off 3 read
        ``evt_tready`` to the event counters 10.7 ps short; the composer now registers its
-       sent pulses, and route 12 meets at SS by 19.1 ps.
+       sent pulses, and route 13 meets at SS by 16.3 ps.
    * - R8
      - With ``scan_en`` held at 1 in the shift constraints, the timer passes no edge
        through the ICGs. Gated registers had no clock in the flow and shift hold was never
@@ -123,9 +122,9 @@ where a figure comes from one.
        them. A switch side is chosen by holding the other side's enable at 0. The block
        has since dropped its clock gates, so only the two side gates of the switch remain.
      - Routed timing in ``func_a``, ``func_b`` and ``scan_shift`` at SS, TT and FF, hold
-       at FF +6.7 ps in ``scan_shift`` and +9.6 ps in the functional modes, after a hold
-       ECO under the shift constraints (run "route 12"), and sign-off's slack check (run
-       "sign-off 10").
+       at FF +7.6 ps in ``scan_shift`` and +9.7 ps in the functional modes, after a hold
+       ECO under the shift constraints (run "route 13"), and sign-off's slack check (run
+       "sign-off 11").
    * - R9
      - The clock path from the north pins through the port buffer, switch and test mux to
        sinks 331 um away took about 475 ps at SS in RVT (limit 380), and LVT missed on
@@ -133,8 +132,9 @@ where a figure comes from one.
      - serious
      - SLVT for the switch, the test muxes and the clock buffers, no clock gates in the
        tree, clock wires on M4 to M7.
-     - Clock report on the routed design: insertion delay 359.6 ps from ``clk_a`` and
-       353.0 ps from ``clk_b`` at SS, skew 27.5 ps (run "route 12").
+     - Clock report on the routed design: insertion delay 377.0 ps from ``clk_a`` and
+       370.9 ps from ``clk_b`` at SS, skew 48.0 ps (run "route 13"; run "route 12" read
+       359.6 ps, 353.0 ps and 27.5 ps).
    * - R10
      - ``clk_a``'s phases are 370.37 ps. The planned switch's stages fell slower than they
        rose, so one phase came out short of 370 ps. The transistor-level simulation of the
@@ -149,13 +149,14 @@ where a figure comes from one.
      - ``tests/cases/clock_switch`` on the RTL (A, B, A under traffic, three seeds in both
        simulators). Control unit bench (``clock_mux_tb``). The transistor-level simulation
        of the routed switch path in an A, B, A switch (``make switch-sim``), with the
-       stages sized on their simulated delays, gives a shorter phase of 370.33 ps at SS,
-       370.16 ps at TT and 370.24 ps at FF (run "route 12"; runs "route 10" and "route 11"
-       read 370.32, 370.17 and 370.24 ps, and runs "route 7" and "route 8" 370.30, 370.15
+       stages sized on their simulated delays, gives a shorter phase of 370.30 ps at SS,
+       370.16 ps at TT and 370.25 ps at FF (run "route 13"; run "route 12" read 370.33,
+       370.16 and 370.24 ps, runs "route 10" and "route 11" 370.32, 370.17 and 370.24 ps,
+       and runs "route 7" and "route 8" 370.30, 370.15
        and 370.23 ps); run "route 6" read 368.92,
        369.69 and 370.29 ps and run "route 5" 369.79, 370.13 and 369.67 ps. No phase in a
-       switch-over is shorter than the running clock's. The clock report reads route 12's
-       path from the Liberty tables at 370.21, 370.21 and 370.20 ps. ``make
+       switch-over is shorter than the running clock's. The clock report reads route 13's
+       path from the Liberty tables at 370.18, 370.20 and 370.20 ps. ``make
        switch-sim-bad`` sees the simulation refuse a much weaker test-mux output.
    * - R11
      - The kit's ``fakeram_256x128`` model ORs each write into the old word, so the table
@@ -165,7 +166,7 @@ where a figure comes from one.
      - reset_both run (seeds 1 and 7) and the slice unit bench (cases "table clear" from
        a random start and "reset clear"), both with the project's model. Sign-off's
        gate simulation runs the bench on the routed netlist with the same model (runs
-       "sign-off 1" to "sign-off 10").
+       "sign-off 1" to "sign-off 11").
    * - R12
      - With an outer IPv6 header on N3, GTP-U starts at byte 62 or 66 in beat 1. Its walk
        ran after the last beat and was not in the latency budget.
@@ -181,8 +182,8 @@ where a figure comes from one.
      - Hold delay on the short paths ahead of the final write mux, an SLVT read register,
        and a line for hold cells in the loop budget.
      - Hold is repaired after the tree with the nets at the SRAM pins held, then at the
-       SRAM pins. Routed setup meets in ``func_a`` at SS (+19.1 ps) with hold +6.7 ps at
-       FF (run "route 12").
+       SRAM pins. Routed setup meets in ``func_a`` at SS (+16.3 ps) with hold +7.6 ps at
+       FF (run "route 13").
 
 .. list-table:: Review of the revised design
    :header-rows: 1

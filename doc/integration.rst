@@ -11,16 +11,15 @@ switches its rate, and how you time it at the top. The block's function is given
 *duvetyn-spa specification* and its ports, formats and registers in *duvetyn-spa
 interface*.
 
-Each figure names the run that gave it. Run "route 12" is the layout, and "sign-off 10"
-is the whole sign-off on it. Route 12 keeps the floorplan, pins and power grid of run
+Each figure names the run that gave it. Run "route 13" is the layout, and "sign-off 11"
+is the whole sign-off on it. Route 13 keeps the floorplan, pins and power grid of run
 "route 10", which put the register port west of the clock pins and the SRAMs of a column
 2.16 um apart, so the figures of the outline, pins, grid and chains that name route 10
-hold for route 12 too. Its placement, tree and routes are its own: the scan stitch now
-removes the cells that drive nothing, the hold buffers that no mode or corner needs are
-taken out after the first ECO pass, and the scan-shift hold ECO keeps 5 ps on sign-off's
-reading. Release 1.0 handed over the earlier layout of run "route 8" (*duvetyn-spa
-release 1.0*); route 12 has been signed off but not released, and its pins, views and
-figures below differ from those of release 1.0.
+hold for route 13 too. Its synthesis, placement, tree and routes are its own, from the
+RTL with the mends to the GTP-U walk, the slice queues' sharing between the taps and the
+bridge's control reset. Release 1.0 handed over the earlier layout of run "route 8"
+(*duvetyn-spa release 1.0*). Route 13 has been signed off but not released, and its RTL,
+pins, views and figures below differ from those of release 1.0.
 
 Outline
 =======
@@ -33,7 +32,7 @@ signals on M1 to M7 and clocks on M4 to M7. M8 and above are free for the chip.
 .. figure:: ../runs/floorplan.png
    :width: 600
 
-   The floorplan of run "route 12". The sixteen SRAMs stand in eight columns 2.16 um above
+   The floorplan of run "route 13". The sixteen SRAMs stand in eight columns 2.16 um above
    the south edge. The standard cells are coloured by unit: N3 front end green, N6 front end
    yellow, crossbar orange, the four slices cyan, composer magenta, registers red, bridge
    pink, timebase teal and clock switch lime (21 cells under the clock pins). Port
@@ -159,10 +158,10 @@ specification*, section Clocks.
 
 In mode A the register bridge is timed inside the block as a synchronous path between
 ``ctl_clk`` and ``clk_a``. Your timer cannot see these paths through the timing model, so
-the alignment of the two pins is a requirement that only you can check. On route 12 the
-paths between the two clocks keep 51.0 ps of setup slack at SS (``ctl_clk`` to
-``u_regs.counter[5][31]``) and 11.8 ps of hold slack at FF (``ctl_clk`` to a scan input
-in the bridge) beyond the uncertainty below.
+the alignment of the two pins is a requirement that only you can check. On route 13 the
+paths between the two clocks keep 35.5 ps of setup slack at SS (``ctl_clk`` to
+``u_regs.counter[4][31]``) and 11.4 ps of hold slack at FF (``ctl_clk`` to the first
+stage of the bridge's request synchronizer) beyond the uncertainty below.
 
 ``clk_a`` and ``clk_b`` must both run whenever the clock switch may move, which is during
 a rate switch, during a reset of both domains in mode B and during the power-on reset in
@@ -192,9 +191,9 @@ the skew between pins that the chip delivers must fit in it.
      - 50
      - 8
 
-The block's own tree takes 359.6 ps at SS, 270.0 ps at TT and 222.0 ps at FF from the
-``clk_a`` pin to its latest sink, and 353.0 ps, 265.7 ps and 219.1 ps from ``clk_b``. The
-skew over its sinks is 27.5 ps at SS (route 12). The timing models carry this tree on
+The block's own tree takes 377.0 ps at SS, 290.3 ps at TT and 245.2 ps at FF from the
+``clk_a`` pin to its latest sink, and 370.9 ps, 286.3 ps and 242.5 ps from ``clk_b``. The
+skew over its sinks is 48.0 ps at SS (route 13). The timing models carry this tree on
 their clock pins, so a chip tree can balance the block's pins against its own sinks.
 
 The shortest high or low time at the switch output must be at least 370 ps, which leaves
@@ -209,7 +208,7 @@ block's clock pin in which the port may change. An input must change only within
 window, and an output changes only within its own. An input's window holds at the input
 of the driver that the constraints assume, a ``BUFx4_ASAP7_75t_R`` driving the pin, so the
 pin itself sees the change later by that driver's delay. The windows below are those of
-the integration constraints of run "route 12", tabulated from ``views/`` by
+the integration constraints of run "route 13", tabulated from ``views/`` by
 ``flow/port_windows.py``.
 
 .. include:: port_windows.rst
@@ -421,16 +420,16 @@ grid to them from M8.
      - 0.544 at 10.8
      - straps that carry the block's supply pins
 
-One copy draws 208.1 mW on the simulated workload at the mode A period (sign-off 10), so
-the four copies draw 832 mW, about 0.30 A per copy at the nominal 0.70 V.
+One copy draws 210.5 mW on the simulated workload at the mode A period (sign-off 11), so
+the four copies draw 842 mW, about 0.30 A per copy at the nominal 0.70 V.
 
 The static IR drop may take 3% of the supply on each rail, from the chip's supply to the
-cells. Fed ideally at its M7 pins, the block drops 2.43% on VDD and 2.26% on VSS (sign-off
-10, read against 0.70 V as 17.0 mV and 15.8 mV). The worst VDD drop lies at a repair
-buffer at the foot of slice 2's west column (x 187.1, y 4.6 um), and the worst VSS drop at
-a clock tree buffer in slice 3's channel (x 259.6, y 58.9 um). The chip's grid must
-therefore hold its own drop to each copy's M7 pins within 0.57% of the supply on VDD and
-0.74% on VSS: 4.0 mV and 5.2 mV at 0.70 V, and 3.6 mV and 4.7 mV at the slow corner's
+cells. Fed ideally at its M7 pins, the block drops 2.37% on VDD and 2.68% on VSS (sign-off
+11, read against 0.70 V as 16.6 mV and 18.8 mV). The worst VDD drop lies at a cell beside
+slice 2's west column, at the gap between its SRAMs (x 187.3, y 88.3 um), and the worst VSS
+drop at a clock tree buffer at the foot of the same column (x 188.0, y 10.8 um). The chip's
+grid must therefore hold its own drop to each copy's M7 pins within 0.63% of the supply on
+VDD and 0.32% on VSS: 4.4 mV and 2.2 mV at 0.70 V, and 4.0 mV and 2.0 mV at the slow corner's
 0.63 V, where these shares are smallest. Release 1.0 (route 8) left only 0.17% on VSS.
 
 Modes
@@ -548,8 +547,8 @@ it. The arcs therefore start at the pins, and the integration constraints hand t
 drivers on for the data inputs only. The timing groups with an ``sdf_cond`` hold the
 early delays and the others the late ones. The clock pins carry the block's tree as
 clock tree paths, and the reset pins get plain setup arcs, which a top without a budget
-on them leaves untimed. The views kept in the repository were written from route 12, and
-sign-off's rebuilt check proves them equal to what ``make views`` builds (sign-off 10).
+on them leaves untimed. The views kept in the repository were written from route 13, and
+sign-off's rebuilt check proves them equal to what ``make views`` builds (sign-off 11).
 
 To time the block at the top, you link the model of the mode and corner that you time,
 one corner per session, and time with propagated clocks. The models hold the block's own
@@ -587,7 +586,7 @@ rests on the SRAM's timing is therefore an estimate.
 
    * - Figure
      - Why it is an estimate
-   * - setup slack of mode A at TT and FF, +126.4 ps and +175.6 ps (route 12)
+   * - setup slack of mode A at TT and FF, +129.6 ps and +172.8 ps (route 13)
      - the worst paths there start at an SRAM read, whose clock to output is the
        typical view's figure derated by 10%
    * - hold at the SRAMs' inputs
@@ -601,22 +600,23 @@ standard cells' views only.
 Known limits
 ============
 
-- The shortest phase at the clock switch output is 370.33 ps at SS, 370.16 ps at TT and
-  370.24 ps at FF in the transistor-level simulation of the routed switch path (route 12),
-  against the 370 ps that ``clk_a`` needs, so the switch leaves 0.16 to 0.33 ps to the
+- The shortest phase at the clock switch output is 370.30 ps at SS, 370.16 ps at TT and
+  370.25 ps at FF in the transistor-level simulation of the routed switch path (route 13),
+  against the 370 ps that ``clk_a`` needs, so the switch leaves 0.16 to 0.30 ps to the
   chip's clock. The simulation takes ``clk_a`` and ``clk_b`` at the pins as ideal square
   waves of exactly 50% duty cycle with the slews that the constraints' driver gives (50.4
   ps rising and 41.6 ps falling for ``clk_a`` at SS). Any duty-cycle error of your clock at
   the pin, the unequal rise and fall delays of your last clock driver included, adds to
   the switch's own, as do supply drop and coupling, which the simulation leaves out. The
-  clock report reads the same path from the Liberty tables at 370.21, 370.21 and 370.20
+  clock report reads the same path from the Liberty tables at 370.18, 370.20 and 370.20
   ps. *duvetyn-spa specification*, section Clocks, explains the figure.
-- In ``scan_shift`` hold meets by 23.5 ps at SS and 6.7 ps at FF with the
-  ``BUFx4_ASAP7_75t_R`` driver of the constraints (route 12). Timed with no driver at the
-  pins, as the views are written, the worst hold in ``scan_shift`` meets by only 2.1 ps at
-  FF, 6.0 ps at TT and 17.0 ps at SS (route 12, ``make views``), and the functional modes
-  meet by 9.6 ps at FF. Route 11 missed by up to 1.9 ps there, and the margin follows the
-  placement. The trim stage keeps every hold buffer on the input paths for this reason
+- In ``scan_shift`` hold meets by 22.6 ps at SS and 7.6 ps at FF with the
+  ``BUFx4_ASAP7_75t_R`` driver of the constraints (route 13). Timed with no driver at the
+  pins, as the views are written, hold in ``scan_shift`` misses by 4.4 ps at SS, 6.9 ps
+  at TT and 4.7 ps at FF, on the register port's data inputs into the bridge's
+  ``w_data`` and ``aw_address`` registers (route 13, ``make views``), and the functional
+  modes meet by 3.9 ps at TT and 4.2 ps at FF. Route 12 met by 2.1 ps at FF and route 11
+  missed by up to 1.9 ps there, so the margin follows the placement. The trim stage keeps every hold buffer on the input paths for this reason
   (*duvetyn-spa specification*, section Floorplan). On route 6 the register-port inputs
   missed by 10.1 ps at SS that way. Time ``scan_shift`` with your real drivers.
 - Only SLICES = 4 is laid out.

@@ -614,12 +614,12 @@ the jitter of the clock at the pins, which are ideal square waves with the slew 
 pins' driver gives. The switch's cells stand as a fixed group under the clock pins, and
 the layout sizes them on the stage delays that the simulation reads: BUFx6f RVT clock pin
 buffers on ``clk_a`` and ``clk_b``, an ICGx4DC LVT as the ``clk_a`` side gate, a NOR2x1p5
-in the join and a BUFx4f SLVT on ``scan_mode`` at the test mux. On run "route 12" the
-simulation gives the shorter phase as 370.33 ps at SS, 370.16 ps at TT and 370.24 ps at FF,
-so the figure is met at every corner (runs "route 10" and "route 11" read 370.32, 370.17
-and 370.24 ps, runs "route 7" and "route 8" 370.30, 370.15 and 370.23 ps, and run "route
+in the join and a BUFx4f SLVT on ``scan_mode`` at the test mux. On run "route 13" the
+simulation gives the shorter phase as 370.30 ps at SS, 370.16 ps at TT and 370.25 ps at FF,
+so the figure is met at every corner (run "route 12" read 370.33, 370.16 and 370.24 ps,
+runs "route 10" and "route 11" 370.32, 370.17 and 370.24 ps, runs "route 7" and "route 8" 370.30, 370.15 and 370.23 ps, and run "route
 6", sized on the Liberty tables, 368.92, 369.69 and 370.29 ps).
-The clock report reads route 12's path from the Liberty tables at 370.21, 370.21 and
+The clock report reads route 13's path from the Liberty tables at 370.18, 370.20 and
 370.20 ps, and the clock switch test gives 370.30 ps on three seeds in
 both simulators on the RTL. The sign-off bench may not look inside the design, so this
 figure comes from the switch-path simulation, with the clock report beside it.
@@ -792,22 +792,23 @@ With the columns lifted by two rows it ended with 6 edges one track over, 4 afte
 repairs, at the pin edges and tops of the middle slices' columns and in the strip above
 them (runs "route 8" and "route 9"). With the register port west of the clocks and the
 gap narrowed to 2.16 um it ended with 3 edges one track over, at the pin edges of the
-middle double column near its foot (runs "route 10" and "route 11"), and on route 12's
-placement with 9, there and in the strip beside the clock root (run "route 12").
+middle double column near its foot (runs "route 10" and "route 11"). On route 12's
+placement it ended with 9, there and in the strip beside the clock root (run "route 12"),
+and on route 13's with 31, most of them in the strip above the columns (run "route 13").
 Detailed routing closes them with no violation. Keeping the nets that cross a
 column on M5 to M7 ended global routing with none, but detailed routing could not then
 close M6 (run "route 11h"). Thinning the cells in front
 of the pins removed most of them but cost 40 to 50 ps of setup, because each slice's
 compare logic sits against the pins that it reads.
 
-The placed design takes 40,060 um2 (68% of the core) after scan, port buffers and repair.
-The scan stitch removes the 1,409 buffers, inverters and tie cells that drive nothing once
+The placed design takes 40,114 um2 (68% of the core) after scan, port buffers and repair.
+The scan stitch removes the 1,443 buffers, inverters and tie cells that drive nothing once
 the chains take their own scan enable branches and scan out drivers. The routed design
-has 115,707 logic cells, 13.9% of them SLVT (run "route 12"), after the trim stage has
-taken out 989 hold buffers that no mode or corner needs. The trim keeps the 1,445 hold
-buffers between the input ports and the first registers, because the
-hand-off views are timed with no driver at the ports, where those paths lose the hold
-that the constraints' driving cell gives them. The pins are
+has 114,319 logic cells, 15.1% of them SLVT, after the trim stage has taken out 917 hold
+buffers that no mode or corner needs (run "route 13"). The trim keeps the 959 hold
+buffers between the input ports and the first registers, because the hand-off views are
+timed with no driver at the ports, where those paths lose the hold that the constraints'
+driving cell gives them. The pins are
 listed in *duvetyn-spa integration*, section Pins, and the power grid in section Power.
 
 Timing plan
@@ -924,7 +925,7 @@ limit to routing and to the SRAMs, whose clock pins join after the tree is built
 beside the nearest leaf. The clock report measures both figures from the routed database
 in both modes at every corner:
 
-.. list-table:: Clock tree of run "route 12" (ps)
+.. list-table:: Clock tree of run "route 13" (ps)
    :header-rows: 1
 
    * - Corner
@@ -932,17 +933,17 @@ in both modes at every corner:
      - Insertion from clk_b
      - Skew
    * - SS
-     - 359.6
-     - 353.0
-     - 27.5
+     - 377.0
+     - 370.9
+     - 48.0
    * - TT
-     - 270.0
-     - 265.7
-     - 22.5
+     - 290.3
+     - 286.3
+     - 45.7
    * - FF
-     - 222.0
-     - 219.1
-     - 21.6
+     - 245.2
+     - 242.5
+     - 45.9
 
 Scan
 ====
