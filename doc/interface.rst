@@ -824,8 +824,8 @@ keep their contents. To switch, you:
 #. write CLK_SEL with the new source,
 #. poll CLK_STATUS until only the new side runs (0x1 for ``clk_a``, 0x2 for ``clk_b``),
 #. write TIME_STEP for the new core clock, with the value that *duvetyn-spa
-   specification*, section Timebase and timeout scanner, derives for your timestamp unit,
-   or write it before CLK_SEL (step 4) when you switch to ``clk_a``,
+   specification*, section Timebase and timeout scanner, derives for your timestamp unit.
+   When you switch to ``clk_a``, write it before CLK_SEL (step 4) instead,
 #. confirm that the taps' front end and the exporter run on the new clock,
 #. clear CTRL.quiesce and let the taps send again.
 
